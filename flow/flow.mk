@@ -166,14 +166,20 @@ export CAP_MARGIN = 15
 # R05 reached 2 router violations at the 16th iteration (0 to 15) after about 3 hours and made no
 # progress in the four iterations after it (over an hour); the ECO stage takes the rest
 export DRT_END_ITERATION = 16
-# Rounds of the ECO stage on the router's last violations: rip up their nets, then move their cells.
-# Off: a trial on the R04 routed database (4 threads) showed that the router's first pass after a rip-up
-# goes over the whole block (40 min), left 428 violations and 352 after the second pass, and then
-# stopped on a pin without access point (DRT-1231)
-export ECO_ROUTER_ROUNDS ?= 0
+# Rounds of the ECO stage on the router's last violations: rip up their nets (round 1), then move their
+# cells (later rounds). A trial on the R04 routed database (4 threads) showed that the router's first
+# pass after a rip-up goes over the whole block (40 min), left 428 violations and 352 after the second
+# pass, and then stopped on a pin without access point (DRT-1231). One round: the slew repair below
+# restarts the router anyway, and the violations' nets are routed again in the same run.
+export ECO_ROUTER_ROUNDS ?= 1
 # Rounds of the ECO stage's Vt swap on setup misses before any repair that needs routing: R06 routed at
 # -27.6 ps, and the routing repair of 8 resized cells and 58 hold buffers restarted the whole router
 export ECO_VT_SWAP_ROUNDS ?= 5
+# Slew and capacitance repair on the routed wires (repair_design on the extracted parasitics): R06 left
+# 173 pins over the slew limit at SS after the repair at global route with SLEW_MARGIN. The ECO's
+# buffers are routed with the router's violations in one pass.
+export ECO_DESIGN_REPAIR ?= 1
+export ECO_SLEW_MARGIN ?= 10
 export FILL_CELL_NAMES = FILLERxp5 FILLER
 # Two-dimensional register arrays whose flattened flop names collide with the RTL's (see 6_final.tcl)
 export FLATTENED_FLOPS = u_input/selects_q

@@ -217,13 +217,22 @@ proc vt_swap_setup {rounds} {
   return $swapped
 }
 
-# Start from the routed stage's own extraction, because extracting here would drop the router's patches
+# Start from the routed stage's own extraction, because extracting here would drop the router's patches.
+# The placement estimate under it serves the nets that a repair changes, which lose their extracted
+# parasitics.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::build_dir/5_drt.spef
 }
 report_stage_timing 6_eco_start
 set setup_worst [sta::worst_slack -corner slow -max]
 set hold_worst [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+# Slew and capacitance on the routed wires: the repair at global route kept a margin on estimated wires,
+# and long detailed routes can still exceed the limits
+set slew_count [sta::max_slew_violation_count]
+set cap_count [sta::max_capacitance_violation_count]
+puts "Routed wires: $slew_count slew and $cap_count capacitance violations"
+set design_repair [expr {$::env(ECO_DESIGN_REPAIR) && ($slew_count > 0 || $cap_count > 0)}]
 set router_violations [read_router_violations $report_dir/5_drt_drc.rpt]
 puts "Router violations left by the detailed route: [llength $router_violations]"
 foreach violation $router_violations {
@@ -245,7 +254,7 @@ if {$setup_worst < 0 && $::env(ECO_VT_SWAP_ROUNDS) > 0} {
 }
 # Only real misses are repaired here: hold buffers for the flow's margin alone would each need routing
 set timing_repair [expr {$setup_worst < 0 || $hold_worst < 0}]
-if {!$timing_repair && [llength $router_violations] == 0} {
+if {!$timing_repair && !$design_repair && [llength $router_violations] == 0} {
   puts "No setup or hold violation and no router violation to repair on the routed database"
   # No wire changed, so the routed stage's extraction still holds
   report_clock_arrivals 6_eco
@@ -261,7 +270,7 @@ if {!$timing_repair && [llength $router_violations] == 0} {
 }
 
 set touched 0
-if {$timing_repair} {
+if {$timing_repair || $design_repair} {
   # Repair on the extracted parasitics
   array set before {}
   foreach net [$block getNets] {
@@ -274,6 +283,31 @@ if {$timing_repair} {
     }
   }
   global_route -start_incremental
+  if {$design_repair} {
+    # Nets that the repair changes lose their extracted parasitics and are estimated from placement
+    # A buffer changes its driver's load and the slew into the next stage, so a pass can leave a few
+    # pins that the next one repairs
+    for {set pass 1} {$pass <= 3} {incr pass} {
+      set count_before [llength [$block getInsts]]
+      repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+      set setup_worst [sta::worst_slack -corner slow -max]
+      set hold_worst [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+      set slew_left [sta::max_slew_violation_count]
+      set cap_left [sta::max_capacitance_violation_count]
+      puts [format "ECO design repair pass %d: %d cells added, %d slew and %d capacitance violations left; setup WNS %.1f ps (SS), hold %.1f ps" \
+        $pass [expr {[llength [$block getInsts]] - $count_before}] $slew_left $cap_left $setup_worst $hold_worst]
+      if {$slew_left == 0 && $cap_left == 0} {
+        break
+      }
+    }
+    report_check_types -max_slew -max_capacitance -violators
+    # The buffers' delay is taken back by the Vt swap first, as before
+    if {$setup_worst < 0 && $::env(ECO_VT_SWAP_ROUNDS) > 0} {
+      set swapped [vt_swap_setup $::env(ECO_VT_SWAP_ROUNDS)]
+      set setup_worst [sta::worst_slack -corner slow -max]
+      puts [format "ECO: %d more cells swapped to SLVT; setup WNS %.1f ps (SS)" $swapped $setup_worst]
+    }
+  }
   if {$setup_worst < 0 && $::env(SETUP_REPAIR)} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
       -max_passes $::env(SETUP_MAX_PASSES) -max_iterations $::env(SETUP_MAX_ITERATIONS) -verbose
@@ -384,6 +418,10 @@ check_supply_pins
 write_stage 6_eco
 
 extract_and_read 6_eco
+set file [open $report_dir/6_eco_drc_count.rpt a]
+puts $file "Slew violations on the extracted wires after the ECO: [sta::max_slew_violation_count] (before: $slew_count)"
+puts $file "Capacitance violations on the extracted wires after the ECO: [sta::max_capacitance_violation_count] (before: $cap_count)"
+close $file
 report_clock_arrivals 6_eco
 report_stage_timing 6_eco
 if {[llength $left] > 0} {
