@@ -137,6 +137,16 @@ goals stood open under their pending rows, and the other 23 checks passed
 with the same figures as the first run. The scan shift and four-state
 simulations passed again on the renamed database.
 
+Third sign-off run
+------------------
+
+``signoff run --record`` on the same final database with the pending list
+of commit ``1d20214`` (clean clone, 8 threads, 1,284 s wall,
+``runs/r06_signoff.txt``): SIGNOFF OPEN, 24 checks passed, rtl among
+them; open under their pending rows: routing (the 2 M3 spacing markers),
+electrical (slew at SS, TT and FF in both modes) and goals (both bench
+goals). The recorded figures equal those of the second run.
+
 Each failing item stands in ``signoff/pending`` with its figure.
 
 Not done in this run

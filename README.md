@@ -10,11 +10,10 @@ closed at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
 The design is not signed off. The RTL is frozen at commit `6837891` (weight select registers), with the
 outline fixed at 198.234 x 101.520 um (20,124.7 um2). The clean rebuild of the frozen RTL reached GDS (runs record
-R06; stages of commit `ed63fc8`, figures recorded in `runs/signoff.csv`). Its full `signoff run` passed 23
-checks, among them slack in both modes at all three corners, drc, lvs, ir, power, gatesim, equiv, rtl, clocks,
-crossings, coverage and mutants. Routing (2 spacing markers), electrical (slew) and the two bench goals stand open
-in `signoff/pending` with their figures. The verdict line of that run read SIGNOFF FAIL only because the pending
-row of the rtl check, which the renamed flops had cleared, was still in place; the row has since been removed.
+R06; stages of commit `ed63fc8`, figures recorded in `runs/signoff.csv`). Its last full `signoff run` (commit
+`1d20214`, the current pending list) ended SIGNOFF OPEN: 24 checks passed, among them slack in both modes at all
+three corners, drc, lvs, ir, power, gatesim, equiv, rtl, clocks, crossings, coverage and mutants; routing (2 spacing
+markers), electrical (slew) and the two bench goals stand open in `signoff/pending` with their figures.
 Figures below name their run.
 
 | Target | Specification | Measured | Run |
