@@ -180,6 +180,8 @@ export ECO_VT_SWAP_ROUNDS ?= 5
 # buffers are routed with the router's violations in one pass.
 export ECO_DESIGN_REPAIR ?= 1
 export ECO_SLEW_MARGIN ?= 10
+# Buffer for the nets that repair_design leaves over the limit, put beside their drivers
+export ECO_SLEW_BUFFER ?= BUFx4_ASAP7_75t_L
 export FILL_CELL_NAMES = FILLERxp5 FILLER
 # Two-dimensional register arrays whose flattened flop names collide with the RTL's (see 6_final.tcl)
 export FLATTENED_FLOPS = u_input/selects_q

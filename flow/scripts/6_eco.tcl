@@ -169,6 +169,54 @@ proc route_again {name} {
   fail "$name: detailed route stopped three times"
 }
 
+# Pins over their slew limit at any corner, from the checker's report
+proc slew_violating_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[regexp {VIOLATED} $line]} {
+      fail "unparsed slew report line: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Slew misses that repair_design leaves: on the R06 routed database these were weak drivers (SDFHx1
+# QN, NAND2x1) 30 to 50 um from their loads, which its own wire estimate passed while the extracted
+# wires did not. Each such net gets a buffer beside its driver, which then drives the long wire.
+# Returns the number of buffers inserted.
+proc buffer_slew_nets {cell} {
+  set nets {}
+  foreach pin [slew_violating_pins] {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {$net ne ""} {
+      lappend nets [get_full_name $net]
+    }
+  }
+  set count 0
+  foreach name [lsort -unique $nets] {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      fail "slew net $name has [llength $driver] drivers"
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set box [$inst getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    # Without names, insert_buffer crashes in odb's name maker (seen on this build)
+    insert_buffer -net $net -buffer_cell [lindex [get_lib_cells */$cell] 0] -location [list $x $y] \
+      -buffer_name eco_slew_buf_$count -net_name eco_slew_net_$count
+    puts "Slew buffer $cell on $name, driven by [get_full_name $driver], at ($x, $y) um"
+    incr count
+  }
+  return $count
+}
+
 # Setup repair that needs no routing: swap each cell with negative setup slack at its output from
 # LVT to its SLVT twin of the same size (same outline and pins), a few rounds with the timing
 # updated in between. Returns the number of cells swapped.
@@ -245,8 +293,10 @@ set left $router_violations
 if {$router_rounds == 0} {
   set router_violations {}
 }
-# Swap Vt first, which changes no wire; routing repairs follow only for what is left
-if {$setup_worst < 0 && $::env(ECO_VT_SWAP_ROUNDS) > 0} {
+# Swap Vt first, which changes no wire; routing repairs follow only for what is left. With a design
+# repair to come, the swap waits until after it: a repair_design after replace_cell stops with
+# EST-0104 (inconsistent parasitics state), seen on the R06 routed database.
+if {!$design_repair && $setup_worst < 0 && $::env(ECO_VT_SWAP_ROUNDS) > 0} {
   set swapped [vt_swap_setup $::env(ECO_VT_SWAP_ROUNDS)]
   set setup_worst [sta::worst_slack -corner slow -max]
   set hold_worst [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
@@ -296,16 +346,25 @@ if {$timing_repair || $design_repair} {
       set cap_left [sta::max_capacitance_violation_count]
       puts [format "ECO design repair pass %d: %d cells added, %d slew and %d capacitance violations left; setup WNS %.1f ps (SS), hold %.1f ps" \
         $pass [expr {[llength [$block getInsts]] - $count_before}] $slew_left $cap_left $setup_worst $hold_worst]
-      if {$slew_left == 0 && $cap_left == 0} {
+      if {($slew_left == 0 && $cap_left == 0) || ($pass > 1 && $slew_left >= $slew_last)} {
         break
       }
+      set slew_last $slew_left
+    }
+    if {$slew_left > 0} {
+      set buffers [buffer_slew_nets $::env(ECO_SLEW_BUFFER)]
+      set setup_worst [sta::worst_slack -corner slow -max]
+      set hold_worst [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+      puts [format "ECO slew buffers: %d inserted beside their drivers, %d slew violations left; setup WNS %.1f ps (SS), hold %.1f ps" \
+        $buffers [sta::max_slew_violation_count] $setup_worst $hold_worst]
     }
     report_check_types -max_slew -max_capacitance -violators
-    # The buffers' delay is taken back by the Vt swap first, as before
+    # Setup is then repaired by the Vt swap first, as without a design repair
     if {$setup_worst < 0 && $::env(ECO_VT_SWAP_ROUNDS) > 0} {
       set swapped [vt_swap_setup $::env(ECO_VT_SWAP_ROUNDS)]
       set setup_worst [sta::worst_slack -corner slow -max]
-      puts [format "ECO: %d more cells swapped to SLVT; setup WNS %.1f ps (SS)" $swapped $setup_worst]
+      set hold_worst [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+      puts [format "ECO: %d cells swapped to SLVT; setup WNS %.1f ps (SS), hold %.1f ps" $swapped $setup_worst $hold_worst]
     }
   }
   if {$setup_worst < 0 && $::env(SETUP_REPAIR)} {
