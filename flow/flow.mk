@@ -169,16 +169,18 @@ export DRT_END_ITERATION = 16
 # Rounds of the ECO stage on the router's last violations: rip up their nets (round 1), then move their
 # cells (later rounds). A trial on the R04 routed database (4 threads) showed that the router's first
 # pass after a rip-up goes over the whole block (40 min), left 428 violations and 352 after the second
-# pass, and then stopped on a pin without access point (DRT-1231). One round: the slew repair below
-# restarts the router anyway, and the violations' nets are routed again in the same run.
-export ECO_ROUTER_ROUNDS ?= 1
+# pass, and then stopped on a pin without access point (DRT-1231). Off by default, as in R06.
+export ECO_ROUTER_ROUNDS ?= 0
 # Rounds of the ECO stage's Vt swap on setup misses before any repair that needs routing: R06 routed at
 # -27.6 ps, and the routing repair of 8 resized cells and 58 hold buffers restarted the whole router
 export ECO_VT_SWAP_ROUNDS ?= 5
-# Slew and capacitance repair on the routed wires (repair_design on the extracted parasitics): R06 left
-# 173 pins over the slew limit at SS after the repair at global route with SLEW_MARGIN. The ECO's
-# buffers are routed with the router's violations in one pass.
-export ECO_DESIGN_REPAIR ?= 1
+# Slew and capacitance repair on the routed wires (repair_design on the extracted parasitics, then a
+# buffer beside each driver still over the limit): R06 left 173 pins over the slew limit at SS after
+# the repair at global route with SLEW_MARGIN. Off by default: its trial (runs record R07, with
+# ECO_ROUTER_ROUNDS = 1) restarted the whole router, which stopped once on a pin without access point
+# (DRT-1231) in its third iteration and had not finished in the session's time. With 0, the stage is
+# the one that made R06.
+export ECO_DESIGN_REPAIR ?= 0
 export ECO_SLEW_MARGIN ?= 10
 # Buffer for the nets that repair_design leaves over the limit, put beside their drivers
 export ECO_SLEW_BUFFER ?= BUFx4_ASAP7_75t_L
