@@ -135,7 +135,7 @@ routed). A dash means the stage was not reached.
      - 0
      - 2
      - \-
-   * - R06 Vt-swap ECO to GDS, sign-off FAIL
+   * - R06 Vt-swap ECO to GDS, sign-off FAIL (second run), OPEN (third run)
      - ``6837891``
      - GDS, sign-off: 23 pass; routing, electrical open (rtl passes after the flop renaming)
      - +13.0 (sign-off)
@@ -144,3 +144,12 @@ routed). A dash means the stage was not reached.
      - 0
      - 2 router markers; deck clean
      - 10,035
+   * - R07 slew ECO on the R06 routed database (stopped)
+     - ``6837891``
+     - ECO detailed route, not finished
+     - +2.6 (before rerouting, estimated)
+     - 0
+     - +4.8 (FF, before rerouting)
+     - \-
+     - 3,929 after iteration 0, 866 after iteration 1; DRT-1231 in iteration 2
+     - \-

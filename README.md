@@ -42,16 +42,18 @@ Closed: the specification and model, the RTL at full size and frozen, the self-c
 coverage and mutants above their bars, in CI), constraints for both modes, the layout stages through GDS and the
 hand-off views (Liberty for each corner in a session of its own, LEF, netlist, SPEF, GDS, SDC), timing in both
 modes at all corners, equivalence with the RTL, the scan shift and four-state simulations on the final database
-(R06). Open: slew on 173 pins, which needs buffers and so a routing ECO; the 2 router spacing markers; the stage
+(R06). Open: slew on 173 pins, which needs buffers and so a routing ECO (the ECO stage's slew repair, off by
+default, placed 69 buffers on the R06 routed database, but its detailed route had not finished when the trial was
+stopped, runs record R07); the 2 router spacing markers; the stage
 balance; the register clock skew; `make signoff` run end to end in one piece (its stages sum to
 about 5 h 15 min, runs record R06); and the two bench goals of the specification (written for 8 lanes).
 
 Known weaknesses: the SRAM enables are not held off while `scan_en` is high, so the memories are read and
 written at random during shift. The scan shift check stops on a chain whose flop drives cloned copies (their SI
 shares its net), as on the R04 layout; the frozen design's clone stage cloned nothing, so its chains have none.
-The ECO stage repairs setup by a Vt swap only; its rip-up of router violations is off, since on this block a
-rip-up restarts the whole router (40 minutes for its first pass at 4 threads) and once stopped on a pin without
-access point (DRT-1231).
+By default the ECO stage repairs setup by a Vt swap only; its slew repair and its rip-up of router violations
+are off, since on this block any rerouting restarts the whole router (about an hour for its first two iterations
+at 8 threads) and twice stopped on a pin without access point (DRT-1231), in R04's trial and in R07's.
 
 ## What you need
 
