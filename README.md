@@ -74,8 +74,9 @@ at 8 threads) and twice stopped on a pin without access point (DRT-1231), in R04
 | `make signoff` | the clean rebuild to GDS and hand-off views, the sign-off command and the project's own scripts |
 | `make views` | hand-off views of the routed block: Liberty per corner, abstract LEF, netlist, SPEF, GDS, SDC |
 
-The test command is `.ci/run`. On commit `7d2bd10` it passed on a fresh clone with an empty HOME in 23 minutes
-(1,368 s, 4 threads, on a machine shared with the detailed route of R06).
+The test command is `.ci/run`. On commit `ad68817` it passed on a fresh clone with an empty HOME in 35 minutes
+(2,075 s, `CI_THREADS=6`, on a machine shared with the 8-thread detailed route of R07); on commit `7d2bd10`,
+with 4 threads beside the detailed route of R06, it took 1,368 s.
 
 ## Where things are
 
