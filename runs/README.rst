@@ -151,5 +151,5 @@ routed). A dash means the stage was not reached.
      - 0
      - +4.8 (FF, before rerouting)
      - \-
-     - 3,929 after iteration 0, 866 after iteration 1; DRT-1231 in iteration 2
+     - first attempt 3,929 and 866 after iterations 0 and 1, DRT-1231 in iteration 2; second attempt 844 after iteration 8, stopped (not converging)
      - \-

@@ -49,8 +49,17 @@ route went over the whole block again: pin access 9 min; iteration 0
 stopped on a pin without access point (DRT-1231,
 ``u_gate/difference_q[5]$_DFF_P_/D``, a net the ECO had not touched).
 The stage took that net's wires off too and started the router again.
-Its second attempt was in its iteration 0 when this record was first
-written (17:35 UTC, stage started 15:27).
+Its second attempt (pin access again, about 10 min) went::
+
+  0th 4,701   1st 1,638   2nd 1,468   3rd 1,043   4th 926
+  5th 908     6th 890     7th 857     8th 844
+
+and was stopped in its 9th iteration, 3 h 57 min after the stage began
+(peak 27.4 GB). It was not converging: R06's full route fell from 1,148
+to 2 violations over the same iterations, while here the count held near
+850 from the 4th on. The router writes its violation report only at its
+end, so where these violations lie was not seen; the stage's log holds
+only their counts.
 
 Result
 ------
@@ -60,6 +69,8 @@ Nothing of this run reached the final database: the slew misses and the
 The ECO's design repair and rip-up round are off by default again, so the
 committed flow makes R06; a rerun of the ECO stage from the R06 routed
 database with those defaults wrote reports equal to R06's. Slew closure
-needs either this ECO given about three hours of routing at 8 threads
-(more threads would shorten it), or a new detailed route from a global
-route repaired with a larger ``SLEW_MARGIN`` (about 3 h 10 min).
+needs either an ECO whose reroute converges (for example with the router's
+violation report written at each iteration, ``-drc_report_iter_step``, to
+see where the 850 stand), or a new detailed route from a global route
+repaired with a larger ``SLEW_MARGIN`` (about 3 h 10 min at 8 threads, as
+in R06).

@@ -43,8 +43,8 @@ coverage and mutants above their bars, in CI), constraints for both modes, the l
 hand-off views (Liberty for each corner in a session of its own, LEF, netlist, SPEF, GDS, SDC), timing in both
 modes at all corners, equivalence with the RTL, the scan shift and four-state simulations on the final database
 (R06). Open: slew on 173 pins, which needs buffers and so a routing ECO (the ECO stage's slew repair, off by
-default, placed 69 buffers on the R06 routed database, but its detailed route had not finished when the trial was
-stopped, runs record R07); the 2 router spacing markers; the stage
+default, placed 69 buffers on the R06 routed database, but its detailed route restarted over the whole block, stopped
+once on DRT-1231, and was stopped near 850 violations after its 8th iteration, runs record R07); the 2 router spacing markers; the stage
 balance; the register clock skew; `make signoff` run end to end in one piece (its stages sum to
 about 5 h 15 min, runs record R06); and the two bench goals of the specification (written for 8 lanes).
 
