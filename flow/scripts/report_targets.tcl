@@ -1,6 +1,7 @@
 # Targets that the sign-off command does not measure
 
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/stage_timing.tcl
 read_stage $::env(TARGETS_DB)
 set_flow_settings
 set ::clock_tree_built 1
@@ -76,34 +77,14 @@ result "Utilization at the start (52%)" [format "%.1f%%" $start_pct] \
   [expr {abs($start_pct - 52.0) <= 1.0 ? "PASS" : "FAIL"}]
 result "Utilization now" [format "%.1f%% of %.0f um2" $final_pct $core_um2] "measured"
 
-# Take register clock arrivals: late arrivals at the slow corner, early ones at the fast corner
-# Registers under u_cfg_ring and the ring reset synchronizer are on ring_clk, all others on core_clk.
-array set arrivals {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(SDF|DFF)} $master]} {
-    continue
-  }
-  set name [$inst getName]
-  set clock [expr {[regexp {^u_(cfg_ring|ring_rst_sync)/} $name] ? "ring_clk" : "core_clk"}]
-  set pin [get_pins -of_objects [get_cells $name] -filter "name == CLK"]
-  if {[llength $pin] != 1} {
-    fail "register $name has no single clock pin"
-  }
-  lappend arrivals($clock,slow) [get_property $pin arrival_max_rise]
-  lappend arrivals($clock,fast) [get_property $pin arrival_min_rise]
-}
+# Register clock arrivals: late at the slow corner, early at the fast corner
+set arrivals [register_clock_arrivals]
 foreach clock {core_clk ring_clk} {
   foreach corner {slow fast} {
-    if {![info exists arrivals($clock,$corner)]} {
+    if {![dict exists $arrivals [list $clock $corner]]} {
       fail "no registers found on $clock"
     }
-    set values $arrivals($clock,$corner)
-    foreach value $values {
-      if {![string is double -strict $value] || abs($value) > 1e6} {
-        fail "a register on $clock has no clock arrival at $corner"
-      }
-    }
+    set values [dict get $arrivals [list $clock $corner]]
     set least [tcl::mathfunc::min {*}$values]
     set most [tcl::mathfunc::max {*}$values]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]

@@ -19,6 +19,32 @@ proc report_stage_timing {name} {
     > $::report_dir/${name}_hold.rpt
 }
 
+# Clock arrival at each register's clock pin, in ps: a dict of {clock corner} to a list, late
+# arrivals at the slow corner and early ones at the fast corner. Registers under the ring and its
+# reset synchronizer are on ring_clk, all others on core_clk.
+proc register_clock_arrivals {} {
+  set arrivals [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set clock [expr {[regexp {^u_(cfg_ring|ring_rst_sync)/} $name] ? "ring_clk" : "core_clk"}]
+    set pin [get_pins -of_objects [get_cells $name] -filter "name == CLK"]
+    if {[llength $pin] != 1} {
+      fail "register $name has no single clock pin"
+    }
+    foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+      set value [get_property $pin $property]
+      if {![string is double -strict $value] || abs($value) > 1e6} {
+        fail "register $name has no clock arrival at the $corner corner"
+      }
+      dict lappend arrivals [list $clock $corner] $value
+    }
+  }
+  return $arrivals
+}
+
 # Register clock arrivals: insertion delay (mean, least, most) and the spread over each clock's registers
 proc report_clock_arrivals {name} {
   set report [open $::report_dir/${name}_clocks.rpt w]
@@ -26,24 +52,15 @@ proc report_clock_arrivals {name} {
     "most ps" "spread ps"]
   puts $line
   puts $report $line
-  set scale [expr {1e12}]
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    set times [dict create]
-    dict for {pin corners} $pins {
-      dict for {corner time} $corners {
-        dict lappend times $corner $time
-      }
-    }
-    dict for {corner values} $times {
-      set least [tcl::mathfunc::min {*}$values]
-      set most [tcl::mathfunc::max {*}$values]
-      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      set line [format "%-10s %-6s %8d %10.1f %10.1f %10.1f %10.1f" $clock $corner [llength $values] \
-        [expr {$mean * $scale}] [expr {$least * $scale}] [expr {$most * $scale}] \
-        [expr {($most - $least) * $scale}]]
-      puts $line
-      puts $report $line
-    }
+  dict for {key values} [register_clock_arrivals] {
+    lassign $key clock corner
+    set least [tcl::mathfunc::min {*}$values]
+    set most [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set line [format "%-10s %-6s %8d %10.1f %10.1f %10.1f %10.1f" $clock $corner [llength $values] \
+      $mean $least $most [expr {$most - $least}]]
+    puts $line
+    puts $report $line
   }
   close $report
   report_clock_skew -setup -digits 1 >> $::report_dir/${name}_clocks.rpt
