@@ -163,6 +163,10 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.15 M4 0.15 M6 0.15
 # detailed routes' longer wires (R04: 0.374 ns against 0.32 ns at the scan-enable pins after routing)
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
+# Slew repair passes at the end of global route, with a wider margin for the routed wires. Off by
+# default, so that the committed flow makes R08; runs record R09 turns them on.
+export GRT_SLEW_PASSES ?= 0
+export GRT_FINAL_SLEW_MARGIN ?= 20
 # R05 reached 2 router violations at the 16th iteration (0 to 15) after about 3 hours and made no
 # progress in the four iterations after it (over an hour); the ECO stage takes the rest
 export DRT_END_ITERATION = 16

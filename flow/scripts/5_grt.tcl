@@ -46,6 +46,25 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion_timing.rpt
 
+# Repair slew again on the final routes. Timing repair, hold buffers and the rerouting after them
+# left 41 pins over the limit on these estimates in the R08 rebuild, which the first pass had cleared.
+for {set pass 1} {$pass <= $::env(GRT_SLEW_PASSES)} {incr pass} {
+  estimate_parasitics -global_routing
+  set slew_violations [sta::max_slew_violation_count]
+  puts "Slew repair pass $pass on the global routes: $slew_violations pins over the limit"
+  if {$slew_violations == 0 && $pass > 1} {
+    break
+  }
+  unset_case_analysis $scan_enable
+  repair_design -slew_margin $::env(GRT_FINAL_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  set_case_analysis 0 $scan_enable
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion_slew_$pass.rpt
+}
+estimate_parasitics -global_routing
+puts "Slew after global route repair: [sta::max_slew_violation_count] pins over the limit"
+
 # Antennas, where the kit's rules give any
 set antenna_violations [check_antennas -report_file $report_dir/5_grt_antennas.rpt]
 puts "Antenna check after global route: $antenna_violations nets"
