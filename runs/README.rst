@@ -153,3 +153,21 @@ routed). A dash means the stage was not reached.
      - \-
      - first attempt 3,929 and 866 after iterations 0 and 1, DRT-1231 in iteration 2; second attempt 844 after iteration 8, stopped (not converging)
      - \-
+   * - R08 ``make signoff`` from a clean checkout (stopped)
+     - ``6837891``
+     - ECO stage, stopped on EST-0104; every stage through the clock trees as in R05
+     - -122.4 (routed), +3.3 after the Vt swap
+     - -1.044 (routed)
+     - +17.5 (SS), +3.7 (FF) routed; -8.5 after the swap
+     - 0
+     - 12 router violations (3 shorts)
+     - \-
+   * - R09 slew passes at global route (stopped before detailed route)
+     - ``6837891``
+     - global route
+     - -100.9 (global route)
+     - -0.665
+     - +14.7 (SS), +1.9 (FF)
+     - 0
+     - \-
+     - \-

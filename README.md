@@ -14,7 +14,11 @@ R06; stages of commit `ed63fc8`, figures recorded in `runs/signoff.csv`). Its la
 `1d20214`, the current pending list) ended SIGNOFF OPEN: 24 checks passed, among them slack in both modes at all
 three corners, drc, lvs, ir, power, gatesim, equiv, rtl, clocks, crossings, coverage and mutants; routing (2 spacing
 markers), electrical (slew) and the two bench goals stand open in `signoff/pending` with their figures.
-Figures below name their run.
+R06's database is not what the committed flow makes: its global route was run with `GRT_ALLOW_OVERFLOW=1`. A
+`make signoff` from a clean checkout (runs record R08, commit `d888b37`, 8 threads) reproduced every stage through
+the clock trees, then routed with 12 router violations in place of 2 and setup -122.4 ps before the ECO, and
+stopped in the ECO stage after 4 h 35 min (EST-0104 in the hold repair after the Vt swap). Figures below name
+their run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -45,15 +49,21 @@ modes at all corners, equivalence with the RTL, the scan shift and four-state si
 (R06). Open: slew on 173 pins, which needs buffers and so a routing ECO (the ECO stage's slew repair, off by
 default, placed 69 buffers on the R06 routed database, but its detailed route restarted over the whole block, stopped
 once on DRT-1231, and was stopped near 850 violations after its 8th iteration, runs record R07); the 2 router spacing markers; the stage
-balance; the register clock skew; `make signoff` run end to end in one piece (its stages sum to
-about 5 h 15 min, runs record R06); and the two bench goals of the specification (written for 8 lanes).
+balance; the register clock skew; `make signoff` run end to end in one piece (R08 stopped in the ECO stage, whose
+hold repair after a Vt swap stops with EST-0104, and the committed global route does not make R06's); and the two
+bench goals of the specification (written for 8 lanes). Slew repair passes at the end of global route
+(`GRT_SLEW_PASSES`, off by default) did not converge and cost 67 ps of setup (runs record R09). Clock tree
+options (`-balance_levels`, smaller sink clusters) did not lower the register skew, which is made between branches
+above the leaves (runs record R08).
 
 Known weaknesses: the SRAM enables are not held off while `scan_en` is high, so the memories are read and
 written at random during shift. The scan shift check stops on a chain whose flop drives cloned copies (their SI
 shares its net), as on the R04 layout; the frozen design's clone stage cloned nothing, so its chains have none.
 By default the ECO stage repairs setup by a Vt swap only; its slew repair and its rip-up of router violations
 are off, since on this block any rerouting restarts the whole router (about an hour for its first two iterations
-at 8 threads) and twice stopped on a pin without access point (DRT-1231), in R04's trial and in R07's.
+at 8 threads) and twice stopped on a pin without access point (DRT-1231), in R04's trial and in R07's. When the
+Vt swap leaves a hold miss, the stage's hold repair is followed by an incremental global route that stops with
+EST-0104 (R08).
 
 ## What you need
 
@@ -74,7 +84,8 @@ at 8 threads) and twice stopped on a pin without access point (DRT-1231), in R04
 | `make signoff` | the clean rebuild to GDS and hand-off views, the sign-off command and the project's own scripts |
 | `make views` | hand-off views of the routed block: Liberty per corner, abstract LEF, netlist, SPEF, GDS, SDC |
 
-The test command is `.ci/run`. On commit `ad68817` it passed on a fresh clone with an empty HOME in 35 minutes
+The test command is `.ci/run`. On commit `001a582` it passed on a fresh clone with an empty HOME in 24 min (1,444 s,
+`CI_THREADS=6`, beside the detailed route of R08). On commit `ad68817` it passed on a fresh clone with an empty HOME in 35 minutes
 (2,075 s, `CI_THREADS=6`, on a machine shared with the 8-thread detailed route of R07); on commit `7d2bd10`,
 with 4 threads beside the detailed route of R06, it took 1,368 s.
 
