@@ -35,7 +35,7 @@ Stages
        R05
    * - global route
      - 1,829 s
-     - no overflow after 16 extra iterations; setup -34.1 ps, TNS
+     - no overflow after 15 extra iterations; setup -34.1 ps, TNS
        -102.7 ps (SS); hold +14.7 ps (SS), +9.5 ps (FF)
    * - detailed route
      - 12,316 s
@@ -64,20 +64,24 @@ Why the rebuild differs from R06
 --------------------------------
 
 Every stage up to the clock trees gave R05's figures exactly. The global
-route did not: R05's route, from the same clock-tree database, gave setup
-+7.7 ps and hold +14.3 ps (SS) and +9.9 ps (FF) after 14 extra
-iterations, and R06 was routed in detail from it. That route was run with
-``GRT_ALLOW_OVERFLOW=1``, which passes ``-allow_congestion`` to the
-router; the committed flow leaves it off. The detailed route then made 12
-violations in place of 2, and routed setup 95 ps worse. R06's database is
-thus not what the committed flow makes.
+route did not: R05's route, from clock-tree figures equal to these, gave
+setup +7.7 ps and hold +14.3 ps (SS) and +9.9 ps (FF) after 14 extra
+iterations, with M2, M4 and M6 44.0%, 34.8% and 33.3% used, and R06 was
+routed in detail from it. This run's route used M2, M4 and M6 to 44.1%,
+35.3% and 32.6% after 15 extra iterations. R05's route was run with
+``GRT_ALLOW_OVERFLOW=1``, which the committed flow leaves off, but that is
+not the cause: the stage run again on this clock-tree database with it
+(8 threads) gave exactly this run's route (same usage on every layer). The
+cause was not found. The global route also changes with the thread count
+(runs record R09). The detailed route then made 12 violations in place of
+2, and routed setup 95 ps worse. R06's database is thus not what the
+committed flow makes on this machine.
 
 The ECO stage had never met a hold miss after its Vt swap: in R06 the swap
 left hold at +4.3 ps. The hold repair that follows the swap uses
 ``replace_cell``'s results, and the incremental global route after it then
 stops with EST-0104 (inconsistent parasitics state), the same fault that
-R07 met for a design repair after the swap. This is a defect of the ECO
-stage, left open.
+R07 met for a design repair after the swap. It is fixed since (below).
 
 Register clock arrivals
 -----------------------
@@ -141,11 +145,19 @@ branches. Closing 30 ps needs the leaf drivers' arrivals balanced after the
 tree (delay on early branches). Routing added 2.5 to 10 ps here; R06's
 final database read 80.9 ps with the target report.
 
+ECO stage fault
+---------------
+
+A copy of the ECO stage that sets up the parasitics again after the swap
+(placement estimate, then the routed extraction read for each corner, as
+at the stage's start) ran on this run's routed database (6 threads): the
+hold repair then found 77 endpoints, and 152 changed nets went to the
+incremental global route and the detailed route without EST-0104. The
+stage now does this (commit after ``1d98376``). The trial's detailed route
+was not awaited.
+
 Not done
 --------
 
-The ECO stage's fault, the final database, the sign-off run and the
-project's own checks on this layout. A run of the global-route stage with
-``GRT_ALLOW_OVERFLOW=1`` on this clock-tree database (8 threads) was
-started to confirm the cause above; its result is in the section below
-if it ended in time.
+The final database, the sign-off run and the project's own checks on this
+layout, and a complete ``make signoff``.

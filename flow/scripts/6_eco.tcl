@@ -301,6 +301,12 @@ if {!$design_repair && $setup_worst < 0 && $::env(ECO_VT_SWAP_ROUNDS) > 0} {
   set setup_worst [sta::worst_slack -corner slow -max]
   set hold_worst [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
   puts [format "ECO: %d cells swapped to SLVT; setup WNS %.1f ps (SS), hold %.1f ps" $swapped $setup_worst $hold_worst]
+  # A repair after replace_cell stops with EST-0104 (inconsistent parasitics state), so the
+  # parasitics are set up again as at the start. The swap changes no wire, so the extraction holds.
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::build_dir/5_drt.spef
+  }
 }
 # Only real misses are repaired here: hold buffers for the flow's margin alone would each need routing
 set timing_repair [expr {$setup_worst < 0 || $hold_worst < 0}]

@@ -14,10 +14,11 @@ R06; stages of commit `ed63fc8`, figures recorded in `runs/signoff.csv`). Its la
 `1d20214`, the current pending list) ended SIGNOFF OPEN: 24 checks passed, among them slack in both modes at all
 three corners, drc, lvs, ir, power, gatesim, equiv, rtl, clocks, crossings, coverage and mutants; routing (2 spacing
 markers), electrical (slew) and the two bench goals stand open in `signoff/pending` with their figures.
-R06's database is not what the committed flow makes: its global route was run with `GRT_ALLOW_OVERFLOW=1`. A
-`make signoff` from a clean checkout (runs record R08, commit `d888b37`, 8 threads) reproduced every stage through
+R06's database is not what the committed flow makes on this machine: from equal clock trees, the global route came out
+different, for a cause not found (runs record R08). A `make signoff` from a clean checkout (runs record R08, commit `d888b37`, 8 threads) reproduced every stage through
 the clock trees, then routed with 12 router violations in place of 2 and setup -122.4 ps before the ECO, and
-stopped in the ECO stage after 4 h 35 min (EST-0104 in the hold repair after the Vt swap). Figures below name
+stopped in the ECO stage after 4 h 35 min (EST-0104 in the hold repair after the Vt swap, since fixed in the stage
+and tried up to its detailed route). Figures below name
 their run.
 
 | Target | Specification | Measured | Run |
@@ -49,8 +50,8 @@ modes at all corners, equivalence with the RTL, the scan shift and four-state si
 (R06). Open: slew on 173 pins, which needs buffers and so a routing ECO (the ECO stage's slew repair, off by
 default, placed 69 buffers on the R06 routed database, but its detailed route restarted over the whole block, stopped
 once on DRT-1231, and was stopped near 850 violations after its 8th iteration, runs record R07); the 2 router spacing markers; the stage
-balance; the register clock skew; `make signoff` run end to end in one piece (R08 stopped in the ECO stage, whose
-hold repair after a Vt swap stops with EST-0104, and the committed global route does not make R06's); and the two
+balance; the register clock skew; `make signoff` run end to end in one piece (R08 stopped in the ECO stage on EST-0104,
+now fixed, and the committed global route does not make R06's); and the two
 bench goals of the specification (written for 8 lanes). Slew repair passes at the end of global route
 (`GRT_SLEW_PASSES`, off by default) did not converge and cost 67 ps of setup (runs record R09). Clock tree
 options (`-balance_levels`, smaller sink clusters) did not lower the register skew, which is made between branches
@@ -61,9 +62,7 @@ written at random during shift. The scan shift check stops on a chain whose flop
 shares its net), as on the R04 layout; the frozen design's clone stage cloned nothing, so its chains have none.
 By default the ECO stage repairs setup by a Vt swap only; its slew repair and its rip-up of router violations
 are off, since on this block any rerouting restarts the whole router (about an hour for its first two iterations
-at 8 threads) and twice stopped on a pin without access point (DRT-1231), in R04's trial and in R07's. When the
-Vt swap leaves a hold miss, the stage's hold repair is followed by an incremental global route that stops with
-EST-0104 (R08).
+at 8 threads) and twice stopped on a pin without access point (DRT-1231), in R04's trial and in R07's.
 
 ## What you need
 
