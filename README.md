@@ -14,12 +14,12 @@ R06; stages of commit `ed63fc8`, figures recorded in `runs/signoff.csv`). Its la
 `1d20214`, the current pending list) ended SIGNOFF OPEN: 24 checks passed, among them slack in both modes at all
 three corners, drc, lvs, ir, power, gatesim, equiv, rtl, clocks, crossings, coverage and mutants; routing (2 spacing
 markers), electrical (slew) and the two bench goals stand open in `signoff/pending` with their figures.
-R06's database is not what the committed flow makes on this machine: from equal clock trees, the global route came out
-different, for a cause not found (runs record R08). A `make signoff` from a clean checkout (runs record R08, commit `d888b37`, 8 threads) reproduced every stage through
-the clock trees, then routed with 12 router violations in place of 2 and setup -122.4 ps before the ECO, and
-stopped in the ECO stage after 4 h 35 min (EST-0104 in the hold repair after the Vt swap, since fixed in the stage
-and tried up to its detailed route). Figures below name
-their run.
+R06's database is not what the committed flow makes on this machine. A `make signoff` from a clean checkout
+(runs record R08, commit `d888b37`, 8 threads) gave R05's figures through the clock trees, but its global route came
+out different, for a cause not found, and its detailed route left 12 router violations (R06: 2) and setup -122.4 ps
+before the ECO. It stopped in the ECO stage after 4 h 35 min, on EST-0104 in the hold repair after the Vt swap. The
+stage now sets up its parasitics again after the swap, which was tried on R08's routed database up to its detailed
+route. Figures below name their run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -44,7 +44,7 @@ their run.
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 90% and 95% | R06 |
 
 Closed: the specification and model, the RTL at full size and frozen, the self-checking bench (9 runs pass,
-coverage and mutants above their bars, in CI), constraints for both modes, the layout stages through GDS and the
+coverage and mutants above their bars, in CI), constraints for both modes, the layout stages through GDS (R06; R08 stopped in the ECO stage) and the
 hand-off views (Liberty for each corner in a session of its own, LEF, netlist, SPEF, GDS, SDC), timing in both
 modes at all corners, equivalence with the RTL, the scan shift and four-state simulations on the final database
 (R06). Open: slew on 173 pins, which needs buffers and so a routing ECO (the ECO stage's slew repair, off by
