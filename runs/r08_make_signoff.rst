@@ -71,11 +71,17 @@ routed in detail from it. This run's route used M2, M4 and M6 to 44.1%,
 35.3% and 32.6% after 15 extra iterations. R05's route was run with
 ``GRT_ALLOW_OVERFLOW=1``, which the committed flow leaves off, but that is
 not the cause: the stage run again on this clock-tree database with it
-(8 threads) gave exactly this run's route (same usage on every layer). The
-cause was not found. The global route also changes with the thread count
-(runs record R09). The detailed route then made 12 violations in place of
-2, and routed setup 95 ps worse. R06's database is thus not what the
-committed flow makes on this machine.
+(8 threads) gave exactly this run's first route (same usage on every
+layer). Its repair did not come out the same, though. After the first
+slew repair and its incremental route, setup before timing repair was
+-28.2 ps there and in R09 (6 threads), against -54.8 ps here, from the same
+134 buffers in 73 nets; at the stage's end it was -20.6 ps, TNS -185.7 ps
+(SS) and hold +9.7 ps (FF). The incremental route and legalization after
+the first repair therefore vary from run to run, and the stage does not
+repeat exactly even at a fixed thread count. Which step varies was not
+found. The detailed route then made 12 violations in place of 2, and
+routed setup 95 ps worse. R06's database is thus not what the committed
+flow makes.
 
 The ECO stage had never met a hold miss after its Vt swap: in R06 the swap
 left hold at +4.3 ps. The hold repair that follows the swap uses

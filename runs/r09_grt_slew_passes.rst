@@ -62,9 +62,9 @@ rerouting after it made about as many new ones. Pins over 0.25 ns fell from
 
 The worst setup path of R09 runs from ``u_seq/stage_phase[0][0]`` through
 the input unit's select buffers into ``u_input/constant_q[3][30]``; its two
-AO21x1 gates take 161 and 102 ps. Note that the global route differs with
-the thread count: before any repair, setup was -54.8 ps in R08 and -28.2 ps
-here.
+AO21x1 gates take 161 and 102 ps. Note that the stage does not repeat
+exactly: before timing repair, setup was -54.8 ps in R08 and -28.2 ps here
+and in a rerun of R08's stage at 8 threads (runs record R08).
 
 Result
 ------

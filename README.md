@@ -16,7 +16,7 @@ three corners, drc, lvs, ir, power, gatesim, equiv, rtl, clocks, crossings, cove
 markers), electrical (slew) and the two bench goals stand open in `signoff/pending` with their figures.
 R06's database is not what the committed flow makes on this machine. A `make signoff` from a clean checkout
 (runs record R08, commit `d888b37`, 8 threads) gave R05's figures through the clock trees, but its global route came
-out different, for a cause not found, and its detailed route left 12 router violations (R06: 2) and setup -122.4 ps
+out different (the stage's repair and incremental routing vary from run to run, runs record R08), and its detailed route left 12 router violations (R06: 2) and setup -122.4 ps
 before the ECO. It stopped in the ECO stage after 4 h 35 min, on EST-0104 in the hold repair after the Vt swap. The
 stage now sets up its parasitics again after the swap, which was tried on R08's routed database up to its detailed
 route. Figures below name their run.
