@@ -57,7 +57,8 @@ bench goals of the specification (written for 8 lanes). Slew repair passes at th
 options (`-balance_levels`, smaller sink clusters) did not lower the register skew, which is made between branches
 above the leaves (runs record R08).
 
-Known weaknesses: the SRAM enables are not held off while `scan_en` is high, so the memories are read and
+Known weaknesses: the global-route stage does not repeat exactly from run to run, so a rebuild need not make the
+routed database that a record describes (runs record R08). The SRAM enables are not held off while `scan_en` is high, so the memories are read and
 written at random during shift. The scan shift check stops on a chain whose flop drives cloned copies (their SI
 shares its net), as on the R04 layout; the frozen design's clone stage cloned nothing, so its chains have none.
 By default the ECO stage repairs setup by a Vt swap only; its slew repair and its rip-up of router violations
