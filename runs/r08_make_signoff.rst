@@ -56,7 +56,8 @@ Router violations::
   Short                                        M3   (45.81, 25.36)
   Short                                        M6   (45.49, 24.77)
 
-Nine of the twelve lie between x = 45.5 and 46.8 um, near R06's two
+``runs/route_r08.png`` is the routed database, drawn by
+``flow/scripts/image.py`` from its DEF. Nine of the twelve lie between x = 45.5 and 46.8 um, near R06's two
 markers at (45.71, 31.05) and (45.71, 31.59), so this strip of the
 floorplan is where the router runs short of room on either route.
 
