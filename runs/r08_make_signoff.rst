@@ -161,7 +161,10 @@ at the stage's start) ran on this run's routed database (6 threads): the
 hold repair then found 77 endpoints, and 152 changed nets went to the
 incremental global route and the detailed route without EST-0104. The
 stage now does this (commit after ``1d98376``). The trial's detailed route
-was not awaited.
+went over the whole block again: pin access, then iteration 0 in about
+27 minutes with 559 violations (R06's full route: 25,231 after iteration
+0; R07's ECO: 3,929). It was stopped in iteration 1 at the end of the
+session, so whether it converges was not seen.
 
 Not done
 --------
