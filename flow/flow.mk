@@ -141,6 +141,15 @@ export CLONE_MAX_SLACK = 100
 export SRAM_CLOCK_PINS = clk rclk wclk
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Delay on early subtrees after the tree is built (runs record R11). The cells come with the shift
+# in ps that each gave at SS in front of a leaf driver of the R08 tree, to rank the candidates.
+export CTS_BALANCE ?= 0
+export CTS_BALANCE_WINDOW ?= 20
+export CTS_BALANCE_PASSES ?= 4
+export CTS_BALANCE_TRIES ?= 3
+export CTS_BALANCE_CELLS ?= BUFx6f_ASAP7_75t_L 16 BUFx3_ASAP7_75t_L 17 BUFx2_ASAP7_75t_L 19 \
+  BUFx8_ASAP7_75t_L 24 BUFx4_ASAP7_75t_L 26 HB2xp67_ASAP7_75t_L 40 HB3xp67_ASAP7_75t_L 53 \
+  HB4xp67_ASAP7_75t_L 67
 
 # Timing repair after the tree, at global route and in the ECO (ps)
 export SETUP_MARGIN = 0
@@ -213,7 +222,7 @@ endef
 $(FLOW_BUILD)/4_clone.odb: $(FLOW_SCRIPT_DIR)/4_clone.tcl $(FLOW_SCRIPT_DIR)/stage_timing.tcl $(FLOW_BUILD)/3_place.odb
 	$(call flow_timed_stage,4_clone,4_clone.tcl)
 
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_SCRIPT_DIR)/4_cts.tcl $(FLOW_BUILD)/4_clone.odb
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_SCRIPT_DIR)/4_cts.tcl $(FLOW_SCRIPT_DIR)/cts_balance.tcl $(FLOW_BUILD)/4_clone.odb
 	$(call flow_timed_stage,4_cts,4_cts.tcl)
 
 $(FLOW_BUILD)/5_grt.odb: $(FLOW_SCRIPT_DIR)/5_grt.tcl $(FLOW_BUILD)/4_cts.odb

@@ -171,3 +171,12 @@ routed). A dash means the stage was not reached.
      - 0
      - \-
      - \-
+   * - R11 clock balancing after the tree, on R08's cloning database (trial, option off)
+     - ``6837891``
+     - global route
+     - +24.0 (tree stage), -85.0 (global route)
+     - -0.881 (global route)
+     - +14.6 (SS), +8.8 (FF)
+     - 0
+     - \-
+     - 60.2% after the tree stage

@@ -102,6 +102,12 @@ foreach item $macro_clock_pins {
     [[$iterm getMTerm] getName] [$best getName] [microns [expr {max(0, $best_distance)}]]]
 }
 
+# Balance the subtrees behind the clock gates. Off by default: it met the skew target at this
+# stage but not after global route, where setup ended 48 ps worse (runs record R11).
+if {$::env(CTS_BALANCE)} {
+  source $::env(FLOW_SCRIPTS)/cts_balance.tcl
+}
+
 # Read the constraints again with the tree built, so that clocks propagate and the port budgets
 # count from the registers' mean arrival
 set ::clock_tree_built 1
