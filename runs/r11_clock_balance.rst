@@ -172,3 +172,8 @@ Next
 Balance on global-route parasitics, inside the global-route stage before
 its repair, and leave the launch side of the ``u_seq`` to ``u_recur``
 paths undelayed.
+
+The committed file, run as the clock-tree stage with ``CTS_BALANCE=1`` on
+the same database (2 threads), gave the balanced figures above exactly
+(50 delay cells, 19.7 and 19.4 ps before repair, setup +24.0 ps, hold
++14.7 and +8.1 ps).

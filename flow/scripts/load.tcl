@@ -152,8 +152,9 @@ proc write_stage {name} {
   set file [open $report w]
   puts $file "Stage $name"
   puts $file "Instances: [llength [$block getInsts]], nets: [llength [$block getNets]], ports: [llength [$block getBTerms]]"
+  set clocks [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "propagated" : "ideal"}]
   foreach corner {slow fast} {
-    puts $file [format "Setup at %s with ideal clocks: worst slack %.1f ps, TNS %.1f ps" $corner \
+    puts $file [format "Setup at %s with %s clocks: worst slack %.1f ps, TNS %.1f ps" $corner $clocks \
       [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max]]
   }
   set area 0.0
