@@ -36,7 +36,7 @@ puts $file "Antenna nets: $antenna_violations"
 close $file
 
 # Write the routes before extraction, which drops the router's patches
-write_stage 5_drt
+write_stage 5_drt 0
 
 # Time on the routed wires
 define_process_corner -ext_model_index 0 X

@@ -480,7 +480,7 @@ puts "ECO detailed route: [llength $left] violations left"
 
 global_connect
 check_supply_pins
-write_stage 6_eco
+write_stage 6_eco 0
 
 extract_and_read 6_eco
 set file [open $report_dir/6_eco_drc_count.rpt a]

@@ -17,4 +17,4 @@ check_placement -verbose
 
 global_connect
 check_supply_pins
-write_stage 6_fill
+write_stage 6_fill 0

@@ -34,7 +34,7 @@ foreach array $::env(FLATTENED_FLOPS) {
 }
 
 # Write the database, DEF and netlist ahead of extraction, which drops the router's patches
-write_stage 6_final
+write_stage 6_final 0
 write_def $::build_dir/6_final.def
 
 # Leave cells without logic (fill, taps) out of the netlist

@@ -145,8 +145,9 @@ proc load_stage {database {scan_open 0}} {
   read_constraints $scan_open
 }
 
-# Write the stage database and its report
-proc write_stage {name} {
+# Write the stage database and its report. A routed stage passes timed 0, because its wires are
+# extracted only after the write and the slack read here would leave them out.
+proc write_stage {name {timed 1}} {
   set report $::report_dir/$name.rpt
   set block [ord::get_db_block]
   set file [open $report w]
@@ -154,8 +155,12 @@ proc write_stage {name} {
   puts $file "Instances: [llength [$block getInsts]], nets: [llength [$block getNets]], ports: [llength [$block getBTerms]]"
   set clocks [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "propagated" : "ideal"}]
   foreach corner {slow fast} {
-    puts $file [format "Setup at %s with %s clocks: worst slack %.1f ps, TNS %.1f ps" $corner $clocks \
-      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max]]
+    if {$timed} {
+      puts $file [format "Setup at %s with %s clocks: worst slack %.1f ps, TNS %.1f ps" $corner $clocks \
+        [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max]]
+    } else {
+      puts $file "Setup at $corner: in the stage's timing report, on the extracted wires"
+    }
   }
   set area 0.0
   foreach inst [$block getInsts] {
