@@ -180,3 +180,12 @@ routed). A dash means the stage was not reached.
      - 0
      - \-
      - 60.2% after the tree stage
+   * - R10 ``make signoff`` from a clean checkout, 12 threads
+     - ``6837891``
+     - ECO stage (running when recorded); every stage through the clock trees as in R08
+     - -116.6 (routed), +1.4 after the Vt swap
+     - -1.452 (routed)
+     - +13.0 (SS), +2.2 (FF) routed; -7.5 after the swap
+     - 0
+     - 92 router violations
+     - 60.1% of the core

@@ -14,12 +14,13 @@ R06; stages of commit `ed63fc8`, figures recorded in `runs/signoff.csv`). Its la
 `1d20214`, the current pending list) ended SIGNOFF OPEN: 24 checks passed, among them slack in both modes at all
 three corners, drc, lvs, ir, power, gatesim, equiv, rtl, clocks, crossings, coverage and mutants; routing (2 spacing
 markers), electrical (slew) and the two bench goals stand open in `signoff/pending` with their figures.
-R06's database is not what the committed flow makes on this machine. A `make signoff` from a clean checkout
-(runs record R08, commit `d888b37`, 8 threads) gave R05's figures through the clock trees, but its global route came
-out different (the stage's repair and incremental routing vary from run to run, runs record R08), and its detailed route left 12 router violations (R06: 2) and setup -122.4 ps
-before the ECO. It stopped in the ECO stage after 4 h 35 min, on EST-0104 in the hold repair after the Vt swap. The
-stage now sets up its parasitics again after the swap, which was tried on R08's routed database up to its detailed
-route. Figures below name their run.
+R06's database is not what the committed flow makes on this machine: its global route does not repeat
+exactly (runs record R08). Two `make signoff` runs from a clean checkout followed. R08 (commit `d888b37`, 8 threads)
+stopped in the ECO stage on EST-0104, since fixed. R10 (commit `b103c2e`, 12 threads) gave R08's figures through
+the clock trees, setup -37.4 ps at global route, and after a detailed route of 4 h 23 min 92 router violations and
+routed setup -116.6 ps (TNS -1,451.5 ps); the ECO stage's Vt swap took setup to +1.4 ps and left hold at -7.5 ps for
+its hold repair. R10 was still in its ECO stage when this was written. Its router violations lie in one strip
+that the placement packs to 100% of the cell rows (runs record R10). Figures below name their run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -55,13 +56,16 @@ now fixed, and the committed global route does not make R06's); and the two
 bench goals of the specification (written for 8 lanes). Slew repair passes at the end of global route
 (`GRT_SLEW_PASSES`, off by default) did not converge and cost 67 ps of setup (runs record R09). Clock tree
 options (`-balance_levels`, smaller sink clusters) did not lower the register skew, which is made between branches
-above the leaves (runs record R08).
+above the leaves (runs record R08). A balancing step after the tree (`CTS_BALANCE`, off by default) met 30 ps at the
+clock-tree stage, but after global route core_clk spread 41.5 ps again and setup ended 48 ps worse (runs record R11).
 
 Known weaknesses: the global-route stage does not repeat exactly from run to run, so a rebuild need not make the
 routed database that a record describes (runs record R08). The SRAM enables are not held off while `scan_en` is high, so the memories are read and
 written at random during shift. The scan shift check stops on a chain whose flop drives cloned copies (their SI
 shares its net), as on the R04 layout; the frozen design's clone stage cloned nothing, so its chains have none.
-By default the ECO stage repairs setup by a Vt swap only; its slew repair and its rip-up of router violations
+Global placement packs the datapath between x = 45 and 70 um to 90-95% of the rows while most of the core
+stays at 30-60%, and after the clock-tree repair 17 bins of 5 um stand at 100% or more. The router's violations and
+most of its run time lie at that region's west edge (runs record R10). By default the ECO stage repairs setup by a Vt swap only; its slew repair and its rip-up of router violations
 are off, since on this block any rerouting restarts the whole router (about an hour for its first two iterations
 at 8 threads) and twice stopped on a pin without access point (DRT-1231), in R04's trial and in R07's.
 
@@ -84,7 +88,8 @@ at 8 threads) and twice stopped on a pin without access point (DRT-1231), in R04
 | `make signoff` | the clean rebuild to GDS and hand-off views, the sign-off command and the project's own scripts |
 | `make views` | hand-off views of the routed block: Liberty per corner, abstract LEF, netlist, SPEF, GDS, SDC |
 
-The test command is `.ci/run`. On commit `001a582` it passed on a fresh clone with an empty HOME in 24 min (1,444 s,
+The test command is `.ci/run`. On commit `2e806b9` it passed on a fresh clone with an empty HOME in 29 min (1,745 s,
+`CI_THREADS=3`, beside the 12-thread detailed route of R10). On commit `001a582` it passed on a fresh clone with an empty HOME in 24 min (1,444 s,
 `CI_THREADS=6`, beside the detailed route of R08). On commit `ad68817` it passed on a fresh clone with an empty HOME in 35 minutes
 (2,075 s, `CI_THREADS=6`, on a machine shared with the 8-thread detailed route of R07); on commit `7d2bd10`,
 with 4 threads beside the detailed route of R06, it took 1,368 s.
