@@ -39,7 +39,11 @@ Stages
    * - ECO
      - running when this was written
      - Vt swap of 139 cells in two rounds: setup +1.4 ps (SS), hold
-       -7.5 ps, so the hold repair and a detailed route follow
+       -7.5 ps; the hold repair found 59 endpoints and changed 112 nets.
+       The detailed route over the whole block stopped after 25 min on
+       DRT-1231 (``u_bus_pipe/stage1_n[66]`` SE pin without access
+       point); the stage took that net's wires off too and started the
+       router again
 
 The detailed route's iterations at 12 threads did not scale from R08's 8:
 iteration 0 took 20 min (R08: 29), but iteration 3 took 15.5 min (13.6),
@@ -48,6 +52,9 @@ of the late time spent on a few router workers in one small area (below).
 
 Router violations
 -----------------
+
+``runs/route_r10.png`` is the routed database before the ECO, drawn by
+``flow/scripts/image.py`` from a DEF written out of it.
 
 Of the 92, 88 lie between x = 42 and 47 um and y = 17 and 33 um, the strip
 where R06's two markers and nine of R08's twelve lay. They are end-of-line
@@ -78,6 +85,12 @@ from the ring and the 512-bit bus pass the packed datapath.
    * - 100% and over
      - 0
      - 17
+
+Global placement already leaves 47 bins at 80 to 90% and 8 over 100%
+(before legalization), so the peak is made there and not by the repairs
+that follow. Many of the M3 spacing markers sit on one column at
+x = 45.71 um against VSS, the via stack from the M2 rails to an M5 strap,
+which takes M3 tracks where the cells are packed most.
 
 The router's long tail and the violations it leaves thus come from the
 placement's local density, not from the core's 60% utilization. A cap on
