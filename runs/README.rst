@@ -182,7 +182,7 @@ routed). A dash means the stage was not reached.
      - 60.2% after the tree stage
    * - R10 ``make signoff`` from a clean checkout, 12 threads
      - ``6837891``
-     - ECO stage (running when recorded); every stage through the clock trees as in R08
+     - ECO stage reroute, not finished in the session; every stage through the clock trees as in R08
      - -116.6 (routed), +1.4 after the Vt swap
      - -1.452 (routed)
      - +13.0 (SS), +2.2 (FF) routed; -7.5 after the swap

@@ -37,7 +37,7 @@ Stages
        -116.6 ps, TNS -1,451.5 ps (SS); hold +13.0 ps (SS), +2.2 ps (FF);
        142 slew and no capacitance misses on the extracted wires
    * - ECO
-     - running when this was written
+     - over 100 min, not finished
      - Vt swap of 139 cells in two rounds: setup +1.4 ps (SS), hold
        -7.5 ps; the hold repair found 59 endpoints and changed 112 nets.
        The detailed route over the whole block stopped after 25 min on
@@ -98,7 +98,29 @@ the local density in that region (cell padding on the datapath, or a
 placement blockage of partial density at its west edge) should be judged
 at global route in the next run.
 
+A copy of the global-placement stage with ``-overflow 0.05`` (the tool's
+default is 0.1) ran on this run's scan-swap database at 3 threads, to
+see whether a lower overflow target spreads the datapath. It removed the
+bins over 100% (before legalization) but not the packed region: 46 bins
+stayed at 80 to 90% (47 without it) and the densest read 94.6%. Setup with
+ideal clocks was +83.4 ps (+81.1 ps without it). The overflow target is
+therefore not the lever; padding on the datapath cells or a partial
+placement blockage remains to be tried.
+
+ECO route and the end of the run
+--------------------------------
+
+After the DRT-1231 restart, the ECO stage's detailed route went over the
+whole block again: iteration 0 ended with 1,578 violations (R08's trial
+from its own routed database: 559), and iteration 1 stood at 1,461 at 90%
+at 09:28 UTC, 7 h 11 min after the start. The session ended before the
+route did, so the fill, final, GDS and view stages, the sign-off run and
+the project's own checks were not reached on this layout, and the wall time
+of a complete ``make signoff`` is still not measured. The stages that did
+finish took 6 h 41 min to the end of detailed route at 12 threads.
+
 Not done
 --------
 
-Filled in below once the run ends or stops.
+The final database, GDS, views, the sign-off run and the project's own
+checks on this layout, and a complete ``make signoff``.

@@ -19,7 +19,9 @@ exactly (runs record R08). Two `make signoff` runs from a clean checkout followe
 stopped in the ECO stage on EST-0104, since fixed. R10 (commit `b103c2e`, 12 threads) gave R08's figures through
 the clock trees, setup -37.4 ps at global route, and after a detailed route of 4 h 23 min 92 router violations and
 routed setup -116.6 ps (TNS -1,451.5 ps); the ECO stage's Vt swap took setup to +1.4 ps and left hold at -7.5 ps for
-its hold repair. R10 was still in its ECO stage when this was written. Its router violations lie in one strip
+its hold repair. The hold repair's reroute stopped once on DRT-1231, restarted over the whole block, and stood at
+1,461 violations in its second iteration when the session ended, 7 h 11 min after the start, so the final stages and
+the sign-off run were not reached and a complete `make signoff` remains unmeasured. Its router violations lie in one strip
 that the placement packs to 100% of the cell rows (runs record R10). Figures below name their run.
 
 | Target | Specification | Measured | Run |
@@ -52,7 +54,7 @@ modes at all corners, equivalence with the RTL, the scan shift and four-state si
 default, placed 69 buffers on the R06 routed database, but its detailed route restarted over the whole block, stopped
 once on DRT-1231, and was stopped near 850 violations after its 8th iteration, runs record R07); the 2 router spacing markers; the stage
 balance; the register clock skew; `make signoff` run end to end in one piece (R08 stopped in the ECO stage on EST-0104,
-now fixed, and the committed global route does not make R06's); and the two
+now fixed; R10 ran out of session time in the ECO stage's reroute, runs record R10); and the two
 bench goals of the specification (written for 8 lanes). Slew repair passes at the end of global route
 (`GRT_SLEW_PASSES`, off by default) did not converge and cost 67 ps of setup (runs record R09). Clock tree
 options (`-balance_levels`, smaller sink clusters) did not lower the register skew, which is made between branches
