@@ -50,9 +50,18 @@ export SCAN_ASYNC_PORTS = core_rst_n ring_rst_n
 export SCAN_STRIPE = 4.0
 
 # Placement
-export PLACE_DENSITY = 0.62
-export PLACE_PAD = 1
+export PLACE_DENSITY ?= 0.62
+# Two sites of padding on each side of a cell, and no routability mode: that mode inflates cells in
+# congested bins and raises the core's target density to make room for them (to 0.99 in R10), which
+# packed the datapath to the rows (runs records R10 and R12). GPL_ROUTABILITY_MAX_DENSITY caps that
+# raise when the mode is on (the tool's default is 0.99).
+export PLACE_PAD ?= 2
+export GPL_ROUTABILITY_DRIVEN ?= 0
+export GPL_ROUTABILITY_MAX_DENSITY ?= 0.99
 export BUS_EDGE_BAND = 10.0
+# Repair cells on a bus stage's own nets join its fence before each legalization (runs record R12)
+export FENCE_STAGE_BUFFERS ?= 1
+export FENCE_REACH ?= 10.0
 
 FLOW_STAGES = 2_floorplan 2_macros 2_pins 2_pdn 2_taps 3_scan_swap 3_gpl 3_scan_stitch 3_place
 PLACE_EARLY_DB = $(FLOW_BUILD)/3_scan_stitch.odb

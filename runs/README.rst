@@ -189,3 +189,21 @@ routed). A dash means the stage was not reached.
      - 0
      - 92 router violations
      - 60.1% of the core
+   * - R12 c: placement without routability mode, 2 sites of padding (trial)
+     - ``6837891``
+     - global route, stopped on overflow
+     - +30.4 (tree stage)
+     - 0 (tree stage)
+     - +18.4 (SS), +4.1 (FF), tree stage
+     - 2,151 (GRT-0116)
+     - \-
+     - 56.3% placed
+   * - R12 e: as c, with the bus stages' repair cells kept in their fences (trial, committed settings)
+     - ``6837891``
+     - global route
+     - +3.4 (global route)
+     - 0
+     - +17.8 (SS), +9.6 (FF)
+     - 0
+     - \-
+     - 56.3% placed

@@ -126,6 +126,7 @@ if {$::env(HOLD_REPAIR)} {
 }
 
 # Legalize the repair cells
+fence_stage_buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -30,6 +30,7 @@ unset_case_analysis $scan_enable
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 set_case_analysis 0 $scan_enable
 global_route -start_incremental
+fence_stage_buffers
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion_design.rpt
 
@@ -43,6 +44,7 @@ if {$::env(HOLD_REPAIR)} {
   repair_hold
 }
 global_route -start_incremental
+fence_stage_buffers
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion_timing.rpt
 
@@ -59,6 +61,7 @@ for {set pass 1} {$pass <= $::env(GRT_SLEW_PASSES)} {incr pass} {
   repair_design -slew_margin $::env(GRT_FINAL_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
   set_case_analysis 0 $scan_enable
   global_route -start_incremental
+  fence_stage_buffers
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion_slew_$pass.rpt
 }

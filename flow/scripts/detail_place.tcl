@@ -13,6 +13,7 @@ unset_case_analysis $scan_enable
 repair_design -verbose
 set_case_analysis 0 $scan_enable
 set_placement_padding -global -left 0 -right 0
+fence_stage_buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -137,8 +137,13 @@ fence_stage bus_stage2 [expr {$core_x1 - $band}] $core_x1 $bus_out output
 
 # Place for timing and routability
 set_dont_use $::env(FLOW_DONT_USE)
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
-  -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
+set gpl_args [list -timing_driven -density $::env(PLACE_DENSITY) \
+  -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)]
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+  lappend gpl_args -routability_driven -routability_max_density $::env(GPL_ROUTABILITY_MAX_DENSITY)
+}
+puts "global_placement $gpl_args"
+global_placement {*}$gpl_args
 estimate_parasitics -placement
 
 # Report where the fenced stages ended

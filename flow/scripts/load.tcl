@@ -247,3 +247,91 @@ proc microns {dbu} {
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# Buffers that repairs put on a fenced bus stage's own nets (hold buffers between an input port's buffer
+# and its stage-1 flop, above all) join no group, so legalization puts them outside the fence and each
+# such net crosses the fence's edge twice. Runs record R12: 975 hold buffers east of bus stage 1 made
+# 2,151 global-route overflows along that edge. Before each legalization, a single-input,
+# single-output cell outside any group, within FENCE_REACH um of a fence, joins it when every load of its
+# output is in that fence.
+proc fence_stage_buffers {} {
+  if {!$::env(FENCE_STAGE_BUFFERS)} {
+    puts "Fenced bus stages: off (FENCE_STAGE_BUFFERS = 0)"
+    return 0
+  }
+  set block [ord::get_db_block]
+  set added 0
+  foreach group [$block getGroups] {
+    if {[$group getRegion] eq "NULL"} {
+      continue
+    }
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set reach [ord::microns_to_dbu $::env(FENCE_REACH)]
+    set members {}
+    foreach inst [$group getInsts] {
+      dict set members [$inst getId] 1
+    }
+    set front [$group getInsts]
+    while {[llength $front] > 0} {
+      set next {}
+      foreach inst $front {
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            continue
+          }
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+            continue
+          }
+          set driver "NULL"
+          foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+              set driver [$candidate getInst]
+            }
+          }
+          if {$driver eq "NULL" || [dict exists $members [$driver getId]] ||
+              [$driver getGroup] ne "NULL" || [[$driver getMaster] isBlock]} {
+            continue
+          }
+          set inputs 0
+          set outputs 0
+          foreach pin [$driver getITerms] {
+            if {[$pin getNet] eq "NULL" || [$pin isSpecial]} {
+              continue
+            }
+            if {[$pin isInputSignal]} {
+              incr inputs
+            } elseif {[$pin isOutputSignal]} {
+              incr outputs
+            }
+          }
+          if {$inputs != 1 || $outputs != 1} {
+            continue
+          }
+          set inside 1
+          foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getId]]} {
+              set inside 0
+            }
+          }
+          if {!$inside || [llength [$net getBTerms]] > 0} {
+            continue
+          }
+          # Only a cell near the fence: repeaters along the bus wires between the two stages stay
+          set cell [$driver getBBox]
+          if {[$cell xMax] < [$box xMin] - $reach || [$cell xMin] > [$box xMax] + $reach ||
+              [$cell yMax] < [$box yMin] - $reach || [$cell yMin] > [$box yMax] + $reach} {
+            continue
+          }
+          $group addInst $driver
+          dict set members [$driver getId] 1
+          lappend next $driver
+          incr added
+        }
+      }
+      set front $next
+    }
+  }
+  puts "Fenced bus stages: $added repair cells joined their stage's fence"
+  return $added
+}

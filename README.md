@@ -65,9 +65,14 @@ Known weaknesses: the global-route stage does not repeat exactly from run to run
 routed database that a record describes (runs record R08). The SRAM enables are not held off while `scan_en` is high, so the memories are read and
 written at random during shift. The scan shift check stops on a chain whose flop drives cloned copies (their SI
 shares its net), as on the R04 layout; the frozen design's clone stage cloned nothing, so its chains have none.
-Global placement packs the datapath between x = 45 and 70 um to 90-95% of the rows while most of the core
-stays at 30-60%, and after the clock-tree repair 17 bins of 5 um stand at 100% or more. The router's violations and
-most of its run time lie at that region's west edge (runs record R10). By default the ECO stage repairs setup by a Vt swap only; its slew repair and its rip-up of router violations
+Up to R10, global placement packed the datapath between x = 45 and 70 um to 90-95% of the rows while most of the
+core stayed at 30-60%, and after the clock-tree repair 17 bins of 5 um stood at 100% or more; the router's
+violations and most of its run time lay at that region's west edge (runs record R10). The cause was the placer's
+routability mode, which raised the core's target density to 0.99 to make room for its inflated cells. The flow now
+places without that mode and with two sites of padding, and moves the repair cells on each bus stage's own nets
+into that stage's fence before each legalization (runs record R12). That placement is judged at global route only
+(trial e: no overflow after one extra iteration, 583,758 um of wire against 664,446 um in R10, and setup +3.4 ps, TNS 0, hold +17.8 ps at SS and +9.6 ps at FF after the stage's repairs, against R10's -37.4 ps); no detailed route, sign-off run or `make signoff` has run on it yet. The ECO stage does not
+move its own repair cells into the fences. By default the ECO stage repairs setup by a Vt swap only; its slew repair and its rip-up of router violations
 are off, since on this block any rerouting restarts the whole router (about an hour for its first two iterations
 at 8 threads) and twice stopped on a pin without access point (DRT-1231), in R04's trial and in R07's.
 
