@@ -200,10 +200,10 @@ routed). A dash means the stage was not reached.
      - 56.3% placed
    * - R12 e: as c, with the bus stages' repair cells kept in their fences (trial, committed settings)
      - ``6837891``
-     - global route
-     - +3.4 (global route)
+     - detailed route
+     - +3.4 (global route), +0.3 (routed)
      - 0
-     - +17.8 (SS), +9.6 (FF)
+     - +17.8 (SS), +9.6 (FF) at global route; +23.6 (SS), -0.6 (FF) routed
      - 0
-     - \-
+     - 0 router violations
      - 56.3% placed

@@ -157,11 +157,50 @@ measured on trial e beyond the clock reports above; ring_clk's spread at
 global route (73.5 ps) is wider than R10's after detailed route
 (42.2 ps), and this record leaves that open.
 
+Trial e's detailed route
+------------------------
+
+The committed detailed-route stage ran on trial e's global-route database
+at 12 threads (beside one CI run at 3 threads, which passed in 2,073 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed route
+     - Trial e
+     - R10
+   * - wall time of the stage
+     - 4,733 s (1 h 19 min; the router itself 1 h 8 min)
+     - 15,772 s (4 h 23 min)
+   * - violations after iterations 0, 1, 2, 3, 4
+     - 16,499; 2,076; 1,411; 55; 0 (the router stopped at 0)
+     - 25,171; 6,690; 5,117; 1,002; ... 92 after iteration 15
+   * - setup at SS on extracted wires
+     - +0.3 ps, TNS 0
+     - -116.6 ps, TNS -1,451.5 ps
+   * - hold on extracted wires
+     - +23.6 ps (SS), -0.6 ps (FF)
+     - +13.0 ps (SS), +2.2 ps (FF)
+   * - antenna nets
+     - 0
+     - 0
+   * - register clock spread at SS
+     - 46.6 ps (core_clk), 61.5 ps (ring_clk)
+     - 73.9 ps (core_clk), 42.2 ps (ring_clk)
+
+The stage-slack script on trial e's global-route database (placement
+parasitics) read a recurrence stage spread of 185.9 ps (read 226.8, sum
+40.9, curve 56.4, product 105.4, tanh 167.4, write 75.3 ps), against the
+80 ps target; it was not run on the routed database.
+
 What was not run
 ----------------
 
-None of these trials reached detailed route within this record; whether
-the router now finishes sooner and cleaner is for the next run. Trial e's
-detailed route was started from its global-route database at 12 threads
-at the close of this record. The crash of trial a's cloning stage was not
-reproduced or reduced; trial a was not carried further.
+The ECO, fill, final, GDS and view stages, the sign-off run and the
+project's own checks were not run on trial e's routed database, so its
+hold miss of 0.6 ps at FF is not yet repaired and no ``make signoff`` has
+run with these settings; its wall time is still not measured. By R10's
+stage times through global route (about 52 min) and trial e's detailed
+route, the rebuild to the routed database should take about 2 h 15 min
+at 12 threads. The crash of trial a's cloning stage was not reproduced or
+reduced; trial a was not carried further.

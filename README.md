@@ -70,8 +70,11 @@ core stayed at 30-60%, and after the clock-tree repair 17 bins of 5 um stood at 
 violations and most of its run time lay at that region's west edge (runs record R10). The cause was the placer's
 routability mode, which raised the core's target density to 0.99 to make room for its inflated cells. The flow now
 places without that mode and with two sites of padding, and moves the repair cells on each bus stage's own nets
-into that stage's fence before each legalization (runs record R12). That placement is judged at global route only
-(trial e: no overflow after one extra iteration, 583,758 um of wire against 664,446 um in R10, and setup +3.4 ps, TNS 0, hold +17.8 ps at SS and +9.6 ps at FF after the stage's repairs, against R10's -37.4 ps); no detailed route, sign-off run or `make signoff` has run on it yet. The ECO stage does not
+into that stage's fence before each legalization (runs record R12). In trial e of that record, global route had no overflow
+after one extra iteration and 583,758 um of wire (R10: 664,446 um), with setup +3.4 ps (R10: -37.4 ps); detailed
+route took 1 h 19 min at 12 threads (R10: 4 h 23 min) and ended with 0 router violations, routed setup +0.3 ps and
+TNS 0 at SS, and hold +23.6 ps at SS and -0.6 ps at FF on extracted wires. The ECO and later stages, the sign-off
+run and a `make signoff` have not run on it yet. The ECO stage does not
 move its own repair cells into the fences. By default the ECO stage repairs setup by a Vt swap only; its slew repair and its rip-up of router violations
 are off, since on this block any rerouting restarts the whole router (about an hour for its first two iterations
 at 8 threads) and twice stopped on a pin without access point (DRT-1231), in R04's trial and in R07's.
