@@ -204,3 +204,6 @@ stage times through global route (about 52 min) and trial e's detailed
 route, the rebuild to the routed database should take about 2 h 15 min
 at 12 threads. The crash of trial a's cloning stage was not reproduced or
 reduced; trial a was not carried further.
+
+``runs/route_r12.png`` is trial e's routed database (before any ECO),
+drawn by ``flow/scripts/image.py`` from a DEF written out of it.
