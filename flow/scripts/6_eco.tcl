@@ -117,6 +117,15 @@ proc violation_insts {violation} {
   return $insts
 }
 
+# Global route of the nets that the ECO took the wires off. In this session the global router holds
+# only those nets' demand (on trial e of runs record R12: 230 nets, 0.15% of the resources), not the
+# routed block's, so its overflow is not the block's congestion: there it was 1, on M2, and without
+# -allow_congestion the stage stopped on GRT-0116. The detailed route that follows, its violation
+# count and the sign-off routing check judge the result.
+proc eco_global_route {report} {
+  global_route -end_incremental -allow_congestion -verbose -congestion_report_file $report
+}
+
 proc destroy_wires {nets} {
   set count 0
   foreach net $nets {
@@ -411,7 +420,7 @@ if {$timing_repair || $design_repair} {
   set touched [llength $changed]
   puts "ECO: $touched nets changed by the timing repair, to route again"
   if {$touched > 0} {
-    global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
+    eco_global_route $report_dir/6_eco_congestion.rpt
   }
 }
 
@@ -469,7 +478,7 @@ for {set round 2} {$round <= $router_rounds && [llength $left] > 0} {incr round}
   }
   set nets [lsort -unique $nets]
   puts "ECO round $round: [llength $moved] cells moved, [destroy_wires $nets] nets taken off"
-  global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion_$round.rpt
+  eco_global_route $report_dir/6_eco_congestion_$round.rpt
   set left [route_again 6_eco]
 }
 
