@@ -196,6 +196,9 @@ export ECO_ROUTER_ROUNDS ?= 0
 # Rounds of the ECO stage's Vt swap on setup misses before any repair that needs routing: R06 routed at
 # -27.6 ps, and the routing repair of 8 resized cells and 58 hold buffers restarted the whole router
 export ECO_VT_SWAP_ROUNDS ?= 5
+# Hold slack (ps, any corner) below which a cell with a setup miss is not swapped to SLVT, so that the
+# swap leaves no hold miss for a repair that needs routing (runs record R13)
+export ECO_VT_SWAP_HOLD_GUARD ?= 10
 # Slew and capacitance repair on the routed wires (repair_design on the extracted parasitics, then a
 # buffer beside each driver still over the limit): R06 left 173 pins over the slew limit at SS after
 # the repair at global route with SLEW_MARGIN. Off by default: its trial (runs record R07, with

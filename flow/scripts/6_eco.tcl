@@ -228,16 +228,21 @@ proc buffer_slew_nets {cell} {
 
 # Setup repair that needs no routing: swap each cell with negative setup slack at its output from
 # LVT to its SLVT twin of the same size (same outline and pins), a few rounds with the timing
-# updated in between. Returns the number of cells swapped.
+# updated in between. A cell whose output has less hold slack than ECO_VT_SWAP_HOLD_GUARD (ps, any
+# corner) stays LVT, since the faster cell takes hold slack from the paths through it too: on the R13
+# routed database an unguarded swap of 23 cells took hold at FF from +2.4 to -5.0 ps, and the hold
+# buffers that followed restarted the whole router. Returns the number of cells swapped.
 proc vt_swap_setup {rounds} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set swapped 0
+  set guard $::env(ECO_VT_SWAP_HOLD_GUARD)
   for {set round 1} {$round <= $rounds} {incr round} {
     if {[sta::worst_slack -corner slow -max] >= 0} {
       break
     }
     set candidates {}
+    set kept 0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
       set name [$master getName]
@@ -253,13 +258,18 @@ proc vt_swap_setup {rounds} {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
           set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
           if {$pin ne "" && [get_property $pin slack_max] < 0} {
-            lappend candidates $inst $twin_name
+            if {[get_property $pin slack_min] < $guard} {
+              incr kept
+            } else {
+              lappend candidates $inst $twin_name
+            }
             break
           }
         }
       }
     }
     if {[llength $candidates] == 0} {
+      puts "VT swap round $round: no candidate; $kept cells with a setup miss kept LVT for their hold slack"
       break
     }
     foreach {inst twin_name} $candidates {
@@ -267,9 +277,9 @@ proc vt_swap_setup {rounds} {
       replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$twin_name] 0]
       incr swapped
     }
-    puts [format "VT swap round %d: %d cells to SLVT, setup WNS %.1f ps, TNS %.1f ps at SS" $round \
-      [expr {[llength $candidates] / 2}] [sta::worst_slack -corner slow -max] \
-      [sta::total_negative_slack -corner slow -max]]
+    puts [format "VT swap round %d: %d cells to SLVT, %d kept LVT for hold, setup WNS %.1f ps, TNS %.1f ps at SS, hold %.1f ps at FF" \
+      $round [expr {[llength $candidates] / 2}] $kept [sta::worst_slack -corner slow -max] \
+      [sta::total_negative_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
   }
   return $swapped
 }
