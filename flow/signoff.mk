@@ -14,11 +14,12 @@ signoff-rebuild:
 	$(MAKE) synth
 	$(MAKE) gds views
 
-# Run the command and the project's scripts, and fail at the end if any of them failed
+# Run the command (which writes its figures to runs/signoff.csv) and the project's scripts, and fail
+# at the end if any of them failed
 signoff-run:
 	@status=0; \
 	echo "== signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)"; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) --record || status=1; \
 	for check in $(SIGNOFF_PROJECT_CHECKS); do \
 	  echo "== make $$check"; \
 	  $(MAKE) $$check SCAN_SHIFT_DB=$(FLOW_BUILD)/6_final.odb STAGE_DB=$(FLOW_BUILD)/6_final.odb \
