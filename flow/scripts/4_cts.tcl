@@ -102,6 +102,96 @@ foreach item $macro_clock_pins {
     [[$iterm getMTerm] getName] [$best getName] [microns [expr {max(0, $best_distance)}]]]
 }
 
+# The tree builder can hang a sink on a net whose driver is far away: on R13's tree a ring_clk flop
+# hung on a branch net 90.6 um from its driver (clock slew 100.7 ps at SS, 92.6 ps at TT against the
+# specification's 60 ps), while 98.7% of the sinks lay within 20 um. Each register clock pin farther
+# than CTS_SINK_REACH um from its driver moves to the nearest net of the same tree (the nets behind
+# the same gate or port, through tree buffers only) that clocks registers, if that net's driver is
+# nearer than CTS_SINK_REACH. Clock gates stay: a gate 101.8 um from its driver on R13's tree, moved
+# onto a register leaf in a trial of this stage, clocked its registers up to 108 ps later (core_clk
+# spread 158.1 ps) and left hold at -64.4 ps after the repair. With registers alone the trial moved
+# two ring_clk flops (90.7 and 48.0 um) and took ring_clk's spread from 61.8 to 44.0 ps at SS.
+proc tree_root {net} {
+  while {1} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![is_tree_buffer $driver]} {
+      return $net
+    }
+    set input "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL"} {
+      return $net
+    }
+    set net $input
+  }
+}
+
+proc driver_distance {net iterm} {
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set box [[$candidate getInst] getBBox]
+      set sink [[$iterm getInst] getBBox]
+      return [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$sink xMin] + [$sink xMax]) / 2) +
+                    abs(([$box yMin] + [$box yMax]) / 2 - ([$sink yMin] + [$sink yMax]) / 2)}]
+    }
+  }
+  return -1
+}
+
+set reach [ord::microns_to_dbu $::env(CTS_SINK_REACH)]
+set far_sinks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+        [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      set distance [driver_distance $net $iterm]
+      if {$distance > $reach} {
+        lappend far_sinks [list $iterm $net $distance]
+      }
+    }
+  }
+}
+set moved 0
+foreach item $far_sinks {
+  lassign $item iterm net distance
+  set best "NULL"
+  set best_distance -1
+  foreach candidate [tree_nets [tree_root $net]] {
+    if {$candidate eq $net || ![drives_registers $candidate]} {
+      continue
+    }
+    set candidate_distance [driver_distance $candidate $iterm]
+    if {$candidate_distance >= 0 && ($best_distance < 0 || $candidate_distance < $best_distance)} {
+      set best $candidate
+      set best_distance $candidate_distance
+    }
+  }
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {$best ne "NULL" && $best_distance <= $reach} {
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+    puts [format "Far clock sink %s: %.1f um from the driver of %s, now on %s, %.1f um" $name \
+      [microns $distance] [$net getName] [$best getName] [microns $best_distance]]
+  } else {
+    puts [format "Far clock sink %s: %.1f um from the driver of %s, left: no net of its tree within %s um" \
+      $name [microns $distance] [$net getName] $::env(CTS_SINK_REACH)]
+  }
+}
+puts "Far clock sinks: [llength $far_sinks] beyond $::env(CTS_SINK_REACH) um, $moved moved to a nearer net of their tree"
+
 # Balance the subtrees behind the clock gates. Off by default: it met the skew target at this
 # stage but not after global route, where setup ended 48 ps worse (runs record R11).
 if {$::env(CTS_BALANCE)} {
