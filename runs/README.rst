@@ -207,3 +207,12 @@ routed). A dash means the stage was not reached.
      - 0
      - 0 router violations
      - 56.3% placed
+   * - R13: ``make signoff`` at 12 threads, R12's placement (clean clone; ECO at ``469a89b``)
+     - ``6837891``
+     - GDS, views and a full sign-off run
+     - +84.5 (placed, ideal), +3.2 (global route), -7.4 (routed), +16.1 (after the ECO)
+     - -0.013 (routed), 0 (after the ECO)
+     - +17.8 (SS), +10.0 (FF) at global route; +24.0 (SS), +2.4 (FF) after the ECO
+     - 0
+     - 0 router violations; the kit's deck passes
+     - 56.3% placed, 60.2% final

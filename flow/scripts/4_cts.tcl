@@ -104,13 +104,14 @@ foreach item $macro_clock_pins {
 
 # The tree builder can hang a sink on a net whose driver is far away: on R13's tree a ring_clk flop
 # hung on a branch net 90.6 um from its driver (clock slew 100.7 ps at SS, 92.6 ps at TT against the
-# specification's 60 ps), while 98.7% of the sinks lay within 20 um. Each register clock pin farther
-# than CTS_SINK_REACH um from its driver moves to the nearest net of the same tree (the nets behind
-# the same gate or port, through tree buffers only) that clocks registers, if that net's driver is
-# nearer than CTS_SINK_REACH. Clock gates stay: a gate 101.8 um from its driver on R13's tree, moved
-# onto a register leaf in a trial of this stage, clocked its registers up to 108 ps later (core_clk
-# spread 158.1 ps) and left hold at -64.4 ps after the repair. With registers alone the trial moved
-# two ring_clk flops (90.7 and 48.0 um) and took ring_clk's spread from 61.8 to 44.0 ps at SS.
+# specification's 60 ps), while 98.5% of the clock pins on tree buffers' nets lay within 20 um. Each
+# register clock pin farther than CTS_SINK_REACH um from its driver moves to the nearest net of the
+# same tree (the nets behind the same gate or port, through tree buffers only) that clocks
+# registers, if that net's driver is nearer than CTS_SINK_REACH. Clock gates stay: a gate 101.8 um
+# from its driver on R13's tree, moved onto a register leaf in a trial of this stage, clocked its
+# registers up to 108 ps later (core_clk spread 158.1 ps) and left hold at -64.4 ps after the
+# repair. With registers alone the trial moved two ring_clk flops (90.7 and 48.0 um) and took
+# ring_clk's spread from 61.8 to 44.0 ps at SS.
 proc tree_root {net} {
   while {1} {
     set driver "NULL"

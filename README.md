@@ -6,78 +6,70 @@ and returns three signed 8-bit flavor scores per jet. It also carries the track 
 across the block in two register stages. It is one flat ASAP7 block, `sora_btag`, with four SRAM macros,
 closed at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-![Routed layout of the frozen RTL (runs record R06, final database)](runs/route_r06.png)
+![Final layout of the frozen RTL (runs record R13, final database with fill)](runs/route_r13.png)
 
 The design is not signed off. The RTL is frozen at commit `6837891` (weight select registers), with the
-outline fixed at 198.234 x 101.520 um (20,124.7 um2). The clean rebuild of the frozen RTL reached GDS (runs record
-R06; stages of commit `ed63fc8`, figures recorded in `runs/signoff.csv`). Its last full `signoff run` (commit
-`1d20214`, the current pending list) ended SIGNOFF OPEN: 24 checks passed, among them slack in both modes at all
-three corners, drc, lvs, ir, power, gatesim, equiv, rtl, clocks, crossings, coverage and mutants; routing (2 spacing
-markers), electrical (slew) and the two bench goals stand open in `signoff/pending` with their figures.
-R06's database is not what the committed flow makes on this machine: its global route does not repeat
-exactly (runs record R08). Two `make signoff` runs from a clean checkout followed. R08 (commit `d888b37`, 8 threads)
-stopped in the ECO stage on EST-0104, since fixed. R10 (commit `b103c2e`, 12 threads) gave R08's figures through
-the clock trees, setup -37.4 ps at global route, and after a detailed route of 4 h 23 min 92 router violations and
-routed setup -116.6 ps (TNS -1,451.5 ps); the ECO stage's Vt swap took setup to +1.4 ps and left hold at -7.5 ps for
-its hold repair. The hold repair's reroute stopped once on DRT-1231, restarted over the whole block, and stood at
-1,461 violations in its second iteration when the session ended, 7 h 11 min after the start, so the final stages and
-the sign-off run were not reached and a complete `make signoff` remains unmeasured. Its router violations lie in one strip
-that the placement packs to 100% of the cell rows (runs record R10). Figures below name their run.
+outline fixed at 198.234 x 101.520 um (20,124.7 um2). The latest build is runs record R13: `make signoff` at
+12 threads from a clean clone, with the stages of commit `e5b40ae` through detailed route and the ECO stage and all
+after it at commit `469a89b`. Its detailed route left no violation, and the full `signoff run` on its final database
+(commit `b5f755c`, figures in `runs/signoff.csv`, log in `runs/r13_signoff.txt`) ended SIGNOFF OPEN: 25 checks
+passed, among them slack in both modes at all three corners, routing, drc, lvs, electrical (slew and capacitance),
+ir, power, gatesim, equiv, rtl, crossings, coverage and mutants. Open in `signoff/pending` with
+their figures: the clock slew at TT on one ring_clk flop (92.61 ps against 60 ps), the two bench goals (written for
+8 lanes), and the project's own targets for the recurrence stage balance and the register clock skew. The
+clock-tree stage has since learned to move such a far clock pin (commit `5de5488`); no routed database has that
+yet. A `make signoff` in one piece has not been timed to the end: R13's stages took 11,323 s (3 h 9 min) summed
+over its pieces (runs record R13), R10's stopped in the ECO stage. Figures below name their run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, WNS >= 0 | sign-off: setup +12.98 ps, TNS 0 (`func`); +5,151.8 ps (`shift`) | R06 |
-| Hold | no violation, all corners | sign-off: +2.50 ps at FF, +8.65 ps at SS, both modes | R06 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, WNS >= 0 | sign-off: setup +16.05 ps, TNS 0 (`func`); +5,127.5 ps (`shift`) | R13 |
+| Hold | no violation, all corners | sign-off: +2.38 ps at FF, +24.05 ps at SS, both modes | R13 |
 | Placed instances | about 50,000 (estimate) | 71,074 without taps and macros; synthesis 69,674 cells | R05 |
 | Lane count | 8, or 4 if over | 4, by the lane rule of review finding R10 | R02 |
 | Sustained throughput | 96 steps per 200 cycles (8 lanes) | 48 per 200 cycles, the 4-lane rate (open) | bench `test=workload` |
 | Event latency | 440 cycles (840 at 4 lanes) | 803 cycles (open against 440) | bench, every run |
 | Recurrence read to write-back | at most 16 cycles | 7 cycles at 8 lanes, 9 at 4 lanes, by schedule and assertion | bench |
-| Recurrence stage balance | within 80 ps | spread 130.0 ps on the final database (open) | R06 |
-| Outline | 2:1, 52% at the start | frozen core 193.914 x 96.930 um, 51.8% at the start, 60.1% final | R06 |
-| SLVT share | at most 35% of cells | 20.5% | R06 |
-| Scan | 8 chains, full scan | 5 core chains, 3 ring chains; the shift simulation passes on the final netlist | R06 |
-| Clock trees | register skew 30 ps (plan) | core_clk 80.9 ps, ring_clk 44.6 ps at SS (open) | R06 |
-| Global-route overflow | none | 0, with 15% of M2, M4 and M6 held back | R05 |
-| Routing | no violation | 2 M3 spacing markers (router and sign-off routing check); the kit's deck passes (open) | R06 |
-| Slew | 0.32 ns | 173 pins over at SS, worst 0.426 ns (open) | R06 |
-| RTL against final netlist | equal | rtl check passes once the final stage renames 240 flattened select flops whose names collided with the RTL's array | R06 |
-| IR drop | at most 3% | 2.20% (VDD), 1.82% (VSS) | R06 |
-| Power | reported | 45.41 mW on the workload at TT (estimate: typical-only SRAM views) | R06 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 90% and 95% | R06 |
+| Recurrence stage balance | within 80 ps | spread 195.5 ps on the final database (open); R06: 130.0 ps | R13 |
+| Outline | 2:1, 52% at the start | frozen core 193.914 x 96.930 um, 51.8% at the start, 60.2% final | R13 |
+| SLVT share | at most 35% of cells | 20.4% | R13 |
+| Scan | 8 chains, full scan | 5 core chains, 3 ring chains; the shift simulation passes on the final netlist | R13 |
+| Clock trees | register skew 30 ps (plan); clock slew 60 ps at TT | skew core_clk 44.1 ps, ring_clk 63.4 ps at SS (open); slew: 1 of 8,020 register clock pins at 92.61 ps (open) | R13 |
+| Global-route overflow | none | 0, with 25% of the signal layers' tracks held back (15% on M2, M4 and M6) | R13 |
+| Routing | no violation | 0 router violations; routing check and the kit's deck pass | R13 |
+| Slew | 0.32 ns | no pin over at any corner, worst 0.3124 ns at SS | R13 |
+| RTL against final netlist | equal | rtl check passes (the final stage renames 240 flattened select flops whose names collided with the RTL's array) | R13 |
+| IR drop | at most 3% | 2.20% (VDD), 1.83% (VSS) | R13 |
+| Power | reported | 44.48 mW on the workload at TT (estimate: typical-only SRAM views) | R13 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 90% and 95% | R13 |
 
 Closed: the specification and model, the RTL at full size and frozen, the self-checking bench (9 runs pass,
-coverage and mutants above their bars, in CI), constraints for both modes, the layout stages through GDS (R06; R08 stopped in the ECO stage) and the
+coverage and mutants above their bars, in CI), constraints for both modes, the layout stages through GDS and the
 hand-off views (Liberty for each corner in a session of its own, LEF, netlist, SPEF, GDS, SDC), timing in both
-modes at all corners, equivalence with the RTL, the scan shift and four-state simulations on the final database
-(R06). Open: slew on 173 pins, which needs buffers and so a routing ECO (the ECO stage's slew repair, off by
-default, placed 69 buffers on the R06 routed database, but its detailed route restarted over the whole block, stopped
-once on DRT-1231, and was stopped near 850 violations after its 8th iteration, runs record R07); the 2 router spacing markers; the stage
-balance; the register clock skew; `make signoff` run end to end in one piece (R08 stopped in the ECO stage on EST-0104,
-now fixed; R10 ran out of session time in the ECO stage's reroute, runs record R10); and the two
-bench goals of the specification (written for 8 lanes). Slew repair passes at the end of global route
-(`GRT_SLEW_PASSES`, off by default) did not converge and cost 67 ps of setup (runs record R09). Clock tree
-options (`-balance_levels`, smaller sink clusters) did not lower the register skew, which is made between branches
-above the leaves (runs record R08). A balancing step after the tree (`CTS_BALANCE`, off by default) met 30 ps at the
+modes at all corners, routing with no violation, slew and capacitance at all corners, equivalence with the RTL, the
+scan shift and four-state simulations on the final database (R13). Open: the clock slew at TT on one register
+clock pin, which the tree builder hung on a branch net 90.6 um from its driver (the clock-tree stage now moves
+register clock pins farther than 45 um from their driver onto the nearest net of their own tree, judged at the
+clock-tree stage only, runs record R13); the stage balance; the register clock skew; `make signoff` timed end to
+end in one piece; and the two bench goals of the specification (written for 8 lanes). Clock tree options
+(`-balance_levels`, smaller sink clusters) did not lower the register skew, which is made between branches above
+the leaves (runs record R08). A balancing step after the tree (`CTS_BALANCE`, off by default) met 30 ps at the
 clock-tree stage, but after global route core_clk spread 41.5 ps again and setup ended 48 ps worse (runs record R11).
 
 Known weaknesses: the global-route stage does not repeat exactly from run to run, so a rebuild need not make the
-routed database that a record describes (runs record R08). The SRAM enables are not held off while `scan_en` is high, so the memories are read and
-written at random during shift. The scan shift check stops on a chain whose flop drives cloned copies (their SI
-shares its net), as on the R04 layout; the frozen design's clone stage cloned nothing, so its chains have none.
-Up to R10, global placement packed the datapath between x = 45 and 70 um to 90-95% of the rows while most of the
-core stayed at 30-60%, and after the clock-tree repair 17 bins of 5 um stood at 100% or more; the router's
-violations and most of its run time lay at that region's west edge (runs record R10). The cause was the placer's
-routability mode, which raised the core's target density to 0.99 to make room for its inflated cells. The flow now
-places without that mode and with two sites of padding, and moves the repair cells on each bus stage's own nets
-into that stage's fence before each legalization (runs record R12). In trial e of that record, global route had no overflow
-after one extra iteration and 583,758 um of wire (R10: 664,446 um), with setup +3.4 ps (R10: -37.4 ps); detailed
-route took 1 h 19 min at 12 threads (R10: 4 h 23 min) and ended with 0 router violations, routed setup +0.3 ps and
-TNS 0 at SS, and hold +23.6 ps at SS and -0.6 ps at FF on extracted wires. The ECO and later stages, the sign-off
-run and a `make signoff` have not run on it yet. The ECO stage does not
-move its own repair cells into the fences. By default the ECO stage repairs setup by a Vt swap only; its slew repair and its rip-up of router violations
-are off, since on this block any rerouting restarts the whole router (about an hour for its first two iterations
-at 8 threads) and twice stopped on a pin without access point (DRT-1231), in R04's trial and in R07's.
+routed database that a record describes (runs records R08 and R13). The SRAM enables are not held off while
+`scan_en` is high, so the memories are read and written at random during shift. The scan shift check stops on a
+chain whose flop drives cloned copies (their SI shares its net), as on the R04 layout; the frozen design's clone
+stage cloned nothing, so its chains have none. The clock gate `u_gate/u_curve_gate/u_icg` sits 101.8 um from its
+driver, with 100.4 ps of clock slew at SS on its clock pin; the sign-off clock slew check counts register pins only,
+and moving the gate onto a register leaf clocked its registers up to 108 ps late (runs record R13), so it stays.
+Any buffer that the ECO stage adds restarts the router over the whole block: about 20 minutes an iteration at 12
+threads, and it stopped on a pin without access point (DRT-1231) in R04's trial, R07's, R10's and R13's first ECO.
+The ECO stage therefore repairs setup by a Vt swap that keeps LVT on cells with under 10 ps of hold slack, and
+its slew repair and its rip-up of router violations are off; a hold miss on the routed database still needs the
+hold repair and its reroute. Up to R10, global placement's routability mode packed the datapath to the rows and the
+router's violations lay at its west edge; the flow now places without that mode and keeps the bus stages' repair
+cells in their fences (runs record R12). The ECO stage does not move its own repair cells into the fences.
 
 ## What you need
 
