@@ -216,3 +216,12 @@ routed). A dash means the stage was not reached.
      - 0
      - 0 router violations; the kit's deck passes
      - 56.3% placed, 60.2% final
+   * - R13 cts13: far register clock pins moved after the tree (trial, committed settings)
+     - ``6837891``
+     - global route
+     - +32.2 (tree stage), +0.6 (global route)
+     - 0
+     - +18.3 (SS), +4.9 (FF) at the tree stage; +21.4 (SS), +9.9 (FF) at global route
+     - 0
+     - \-
+     - 56.3% placed

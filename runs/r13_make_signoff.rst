@@ -193,8 +193,12 @@ spread went from 61.8 to 44.0 ps at SS (40.9 to 24.3 ps at FF), setup
 stayed at +32.2 ps and hold came out at +18.3 ps (SS) and +4.9 ps (FF).
 A first version that moved the clock gate too clocked its registers up
 to 108 ps later (core_clk spread 158.1 ps) and left hold at -64.4 ps, so
-clock gates stay where the builder put them. No routed database has the
-move yet.
+clock gates stay where the builder put them. The same trial's global
+route (3 threads, 2,528 s) had no overflow and 583,616 um of wire; setup
++0.6 ps, TNS 0 (SS), hold +21.4 ps (SS) and +9.9 ps (FF), against R13's
++3.2, +17.8 and +10.0 ps (global route does not repeat exactly); ring_clk's
+register spread 44.8 ps at SS against R13's 73.5 ps, core_clk's 50.9 ps
+against 50.8 ps. No detailed route has the move yet.
 
 Pictures
 --------

@@ -17,8 +17,8 @@ passed, among them slack in both modes at all three corners, routing, drc, lvs, 
 ir, power, gatesim, equiv, rtl, crossings, coverage and mutants. Open in `signoff/pending` with
 their figures: the clock slew at TT on one ring_clk flop (92.61 ps against 60 ps), the two bench goals (written for
 8 lanes), and the project's own targets for the recurrence stage balance and the register clock skew. The
-clock-tree stage has since learned to move such a far clock pin (commit `5de5488`); no routed database has that
-yet. A `make signoff` in one piece has not been timed to the end: R13's stages took 11,323 s (3 h 9 min) summed
+clock-tree stage has since learned to move such a far clock pin (commit `5de5488`), judged through global route;
+no detailed route has that yet. A `make signoff` in one piece has not been timed to the end: R13's stages took 11,323 s (3 h 9 min) summed
 over its pieces (runs record R13), R10's stopped in the ECO stage. Figures below name their run.
 
 | Target | Specification | Measured | Run |
@@ -49,8 +49,8 @@ hand-off views (Liberty for each corner in a session of its own, LEF, netlist, S
 modes at all corners, routing with no violation, slew and capacitance at all corners, equivalence with the RTL, the
 scan shift and four-state simulations on the final database (R13). Open: the clock slew at TT on one register
 clock pin, which the tree builder hung on a branch net 90.6 um from its driver (the clock-tree stage now moves
-register clock pins farther than 45 um from their driver onto the nearest net of their own tree, judged at the
-clock-tree stage only, runs record R13); the stage balance; the register clock skew; `make signoff` timed end to
+register clock pins farther than 45 um from their driver onto the nearest net of their own tree, judged through
+global route, runs record R13); the stage balance; the register clock skew; `make signoff` timed end to
 end in one piece; and the two bench goals of the specification (written for 8 lanes). Clock tree options
 (`-balance_levels`, smaller sink clusters) did not lower the register skew, which is made between branches above
 the leaves (runs record R08). A balancing step after the tree (`CTS_BALANCE`, off by default) met 30 ps at the
