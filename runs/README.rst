@@ -225,3 +225,12 @@ routed). A dash means the stage was not reached.
      - 0
      - \-
      - 56.3% placed
+   * - R14: ``make signoff`` in one piece at 10 threads (clean clone, 12,724 s)
+     - ``6837891``
+     - GDS, views, a full sign-off run and the project's scripts
+     - +3.3 (global route), -8.7 (routed), +9.8 (after the ECO)
+     - -0.016 (routed), 0 (after the ECO)
+     - +17.8 (SS), +10.0 (FF) at global route; +2.39 (FF) at sign-off
+     - 0
+     - 0 router violations
+     - 56.3% placed, 60.2% final

@@ -24,7 +24,7 @@ what a trial or the run itself showed on this block:
    run started.
 
 A ``make signoff`` in one piece at ``469a89b`` (R14, 10 threads) started
-at 22:44 on the same machine.
+at 22:44 on the same machine (below).
 
 Stages
 ------
@@ -205,3 +205,31 @@ Pictures
 
 ``runs/route_r13.png`` is the final database (with fill), drawn by
 ``flow/scripts/image.py`` from its DEF.
+
+R14: ``make signoff`` in one piece
+----------------------------------
+
+``make signoff THREADS=10`` in a fresh clone of commit ``469a89b``, empty
+build folder and HOME, under ``/usr/bin/time``, from 22:44:22 to
+02:16:26 UTC: **12,724 s (3 h 32 min)** wall, exit status 2 (the
+sign-off run and two of the project's scripts failed, as below). Beside
+it ran R13's later stages and sign-off runs, the 3-thread trials and one
+CI run at 3 threads, so the machine was shared for most of it.
+
+- synthesis through detailed placement 26.9 min; cloning 181 s; clock
+  trees 415 s; global route 929 s (setup +3.3 ps, hold +17.8 and
+  +10.0 ps); detailed route 6,041 s, 0 violations, setup -8.7 ps, TNS
+  -15.6 ps (SS), hold +2.4 ps (FF); ECO 290 s (16 cells to SLVT, 7 kept
+  LVT, setup +9.8 ps, no reroute); fill 81 s; final 293 s; through the
+  views 10,103 s; ``make signoff-run`` 2,621 s.
+- Sign-off run (the pending list of ``469a89b``, and without
+  ``--record``, which ``make signoff-run`` took later): SIGNOFF FAIL,
+  23 passed. routing and electrical failed only on their pending rows,
+  which nothing failed under any more; clocks failed on the same flop as
+  R13 (92.25 ps at TT against 60 ps); record failed on the figures then
+  committed from R06 (power 44.48 against 45.41 mW, wire length
+  470,730 against 553,220 um); goals open. Setup +9.76 ps (SS), hold
+  +2.39 ps (FF).
+- Scan shift and four-state pass; stage balance 203.3 ps (FAIL);
+  register skew core_clk 45.8 ps, ring_clk 61.5 ps at SS (FAIL); SLVT
+  20.4%.

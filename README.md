@@ -18,8 +18,10 @@ ir, power, gatesim, equiv, rtl, crossings, coverage and mutants. Open in `signof
 their figures: the clock slew at TT on one ring_clk flop (92.61 ps against 60 ps), the two bench goals (written for
 8 lanes), and the project's own targets for the recurrence stage balance and the register clock skew. The
 clock-tree stage has since learned to move such a far clock pin (commit `5de5488`), judged through global route;
-no detailed route has that yet. A `make signoff` in one piece has not been timed to the end: R13's stages took 11,323 s (3 h 9 min) summed
-over its pieces (runs record R13), R10's stopped in the ECO stage. Figures below name their run.
+no detailed route has that yet. A `make signoff` in one piece at commit `469a89b` (R14, 10 threads, on a shared
+machine) took 12,724 s (3 h 32 min) from a clean clone to the end of the project's scripts; its sign-off run used
+that commit's pending list and failed on the two rows that R13 then removed and on the same clock slew (runs record
+R13). Figures below name their run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -47,11 +49,11 @@ Closed: the specification and model, the RTL at full size and frozen, the self-c
 coverage and mutants above their bars, in CI), constraints for both modes, the layout stages through GDS and the
 hand-off views (Liberty for each corner in a session of its own, LEF, netlist, SPEF, GDS, SDC), timing in both
 modes at all corners, routing with no violation, slew and capacitance at all corners, equivalence with the RTL, the
-scan shift and four-state simulations on the final database (R13). Open: the clock slew at TT on one register
+scan shift and four-state simulations on the final database (R13), and `make signoff` run in one piece (R14,
+3 h 32 min). Open: the clock slew at TT on one register
 clock pin, which the tree builder hung on a branch net 90.6 um from its driver (the clock-tree stage now moves
 register clock pins farther than 45 um from their driver onto the nearest net of their own tree, judged through
-global route, runs record R13); the stage balance; the register clock skew; `make signoff` timed end to
-end in one piece; and the two bench goals of the specification (written for 8 lanes). Clock tree options
+global route, runs record R13); the stage balance; the register clock skew; and the two bench goals of the specification (written for 8 lanes). Clock tree options
 (`-balance_levels`, smaller sink clusters) did not lower the register skew, which is made between branches above
 the leaves (runs record R08). A balancing step after the tree (`CTS_BALANCE`, off by default) met 30 ps at the
 clock-tree stage, but after global route core_clk spread 41.5 ps again and setup ended 48 ps worse (runs record R11).
