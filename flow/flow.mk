@@ -150,12 +150,13 @@ export CLONE_MAX_SLACK = 100
 export SRAM_CLOCK_PINS = clk rclk wclk
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# Delay on early subtrees after the tree is built (runs record R11). The cells come with the shift
-# in ps that each gave at SS in front of a leaf driver of the R08 tree, to rank the candidates.
 # Clock pins farther than this (um) from their tree driver move to the nearest net of the same tree
 # (4_cts.tcl; runs record R13)
 export CTS_SINK_REACH ?= 45
-export CTS_BALANCE ?= 0
+# Delay on early subtrees after the tree is built (cts_balance.tcl; runs records R11 and R16). The
+# cells come with the shift in ps that each gave at SS in front of a leaf driver of the R08 tree, to
+# rank the candidates.
+export CTS_BALANCE ?= 1
 export CTS_BALANCE_WINDOW ?= 20
 export CTS_BALANCE_PASSES ?= 4
 export CTS_BALANCE_TRIES ?= 3

@@ -193,8 +193,9 @@ foreach item $far_sinks {
 }
 puts "Far clock sinks: [llength $far_sinks] beyond $::env(CTS_SINK_REACH) um, $moved moved to a nearer net of their tree"
 
-# Balance the subtrees behind the clock gates. Off by default: it met the skew target at this
-# stage but not after global route, where setup ended 48 ps worse (runs record R11).
+# Balance the subtrees behind the clock gates (CTS_BALANCE). On R08's tree it met the skew target
+# at this stage but not after global route (runs record R11); with the far clock pins moved first
+# and R12's placement, the spread held at global route (runs record R16).
 if {$::env(CTS_BALANCE)} {
   source $::env(FLOW_SCRIPTS)/cts_balance.tcl
 }
