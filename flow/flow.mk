@@ -157,6 +157,9 @@ export CTS_SINK_REACH ?= 45
 # cells come with the shift in ps that each gave at SS in front of a leaf driver of the R08 tree, to
 # rank the candidates.
 export CTS_BALANCE ?= 1
+# The same balancing on the global routes, before the global-route stage's timing repair (5_grt.tcl;
+# runs record R16: off, as it left ring_clk at 31.3 ps and added 659 hold buffers)
+export GRT_BALANCE ?= 0
 export CTS_BALANCE_WINDOW ?= 20
 export CTS_BALANCE_PASSES ?= 4
 export CTS_BALANCE_TRIES ?= 3
@@ -241,7 +244,7 @@ $(FLOW_BUILD)/4_clone.odb: $(FLOW_SCRIPT_DIR)/4_clone.tcl $(FLOW_SCRIPT_DIR)/sta
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_SCRIPT_DIR)/4_cts.tcl $(FLOW_SCRIPT_DIR)/cts_balance.tcl $(FLOW_BUILD)/4_clone.odb
 	$(call flow_timed_stage,4_cts,4_cts.tcl)
 
-$(FLOW_BUILD)/5_grt.odb: $(FLOW_SCRIPT_DIR)/5_grt.tcl $(FLOW_BUILD)/4_cts.odb
+$(FLOW_BUILD)/5_grt.odb: $(FLOW_SCRIPT_DIR)/5_grt.tcl $(FLOW_SCRIPT_DIR)/cts_balance.tcl $(FLOW_BUILD)/4_cts.odb
 	$(call flow_timed_stage,5_grt,5_grt.tcl)
 
 $(FLOW_BUILD)/5_drt.odb: $(FLOW_SCRIPT_DIR)/5_drt.tcl $(FLOW_BUILD)/5_grt.odb

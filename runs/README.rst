@@ -234,3 +234,30 @@ routed). A dash means the stage was not reached.
      - 0
      - 0 router violations
      - 56.3% placed, 60.2% final
+   * - R16 bal: clock balancing at the tree stage after the far-pin move (trial, now the default)
+     - ``6837891``
+     - global route
+     - +16.5 (tree stage), +7.3 (global route)
+     - 0
+     - +15.2 (SS), +6.4 (FF) at the tree stage; +19.7 (SS), +9.9 (FF) at global route
+     - 0
+     - \-
+     - 56.3% placed
+   * - R16 gbal: the balancing on the global routes instead (trial, option off)
+     - ``6837891``
+     - global route
+     - -18.1 (global route before repair), +3.8 (after)
+     - 0
+     - +21.1 (SS), +9.6 (FF) at global route
+     - 0
+     - \-
+     - 56.3% placed
+   * - R15: ``make signoff`` at 12 threads at ``5c0f5d5`` (clean clone), stopped in detailed route
+     - ``6837891``
+     - detailed route, stopped
+     - +32.2 (tree stage), +0.6 (global route)
+     - 0
+     - +21.4 (SS), +9.8 (FF) at global route
+     - 0
+     - \-
+     - 56.3% placed

@@ -34,6 +34,14 @@ fence_stage_buffers
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion_design.rpt
 
+# Balance the clock trees on the global routes before timing repair (GRT_BALANCE, off by default)
+if {$::env(GRT_BALANCE)} {
+  set ::balance_on_routes 1
+  source $::env(FLOW_SCRIPTS)/cts_balance.tcl
+  estimate_parasitics -global_routing
+  report_clock_arrivals 5_grt_balanced
+}
+
 estimate_parasitics -global_routing
 report_stage_timing 5_grt_before_repair
 if {$::env(SETUP_REPAIR)} {

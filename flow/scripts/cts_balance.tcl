@@ -3,6 +3,12 @@
 # Delay the early parts of each tree until every register of a clock arrives within the window
 # below its latest register at the slow corner. The tree builder balances the clock gate inputs
 # but not the subtrees behind the gates, so whole subtrees arrive up to 45 ps early.
+#
+# Sourced by the clock-tree stage (CTS_BALANCE), it times the trees on placement estimates. Sourced
+# by the global-route stage (GRT_BALANCE, with ::balance_on_routes set), it times them on the global
+# routes: each pass routes its new cells incrementally, and the next pass reads the new routes.
+# A net that a trial chain changes is estimated from its Steiner tree until it is routed.
+set balance_on_routes [expr {[info exists ::balance_on_routes] && $::balance_on_routes}]
 set balance_window $::env(CTS_BALANCE_WINDOW)
 set balance_passes $::env(CTS_BALANCE_PASSES)
 set balance_tries $::env(CTS_BALANCE_TRIES)
@@ -257,7 +263,12 @@ set balance_buffers 0
 set balance_stuck {}
 set windows [dict create]
 for {set pass 1} {$pass <= $balance_passes} {incr pass} {
-  estimate_parasitics -placement
+  if {$balance_on_routes} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
   set pass_nodes 0
   foreach clock [get_clocks *] {
     set clock_name [get_name $clock]
@@ -274,6 +285,11 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
       incr balance_buffers [balance_node $item $low $high]
     }
     incr pass_nodes [llength $items]
+  }
+  if {$balance_on_routes} {
+    fence_stage_buffers
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion_balance_$pass.rpt
   }
   if {$pass_nodes == 0} {
     break
