@@ -261,3 +261,12 @@ routed). A dash means the stage was not reached.
      - 0
      - \-
      - 56.3% placed
+   * - R16: balanced clock trees, routed (R15's clone through cloning, then ``95221f7``; 12 threads)
+     - ``6837891``
+     - GDS, views, a full sign-off run (SIGNOFF OPEN, goals only) and the project's scripts
+     - +16.5 (tree stage), +9.6 (global route), +10.6 (routed, no ECO change); sign-off +10.61
+     - 0
+     - +19.7 (SS), +9.9 (FF) at global route; +16.3 (SS), +6.9 (FF) routed; +6.87 (FF) at sign-off
+     - 0
+     - 0 router violations; the kit's deck passes
+     - 56.3% placed, 60.4% final
