@@ -16,9 +16,10 @@ The latest build is runs record R16: a clean clone of commit `5c0f5d5` ran `make
 cloning (R15), then took commit `95221f7`, which turns on the balancing of the clock trees (`CTS_BALANCE`), and went
 on with `make gds views` from the clock-tree stage and `make signoff-run`. Its detailed route left no violation and
 the ECO stage had nothing to repair. The full `signoff run` on its final database (commit `5f09b82`, figures in
-`runs/signoff.csv`, log in `runs/r16_signoff.txt`) passed 26 checks: slack in both modes at all three corners,
-clocks (register clock slew and port skew), routing, drc, lvs, electrical, ir, power, gatesim, equiv, rtl,
-crossings, coverage, mutants and the rest; goals stay open in `signoff/pending`. Of the project's own checks, the
+`runs/signoff.csv`, log in `runs/r16_signoff.txt`) passed 26 checks: slack (both modes, all three corners),
+corners, clocks (register clock slew and port skew), placement, size, design, structure, bench, grid, macros,
+routing, drc, lvs, electrical, parasitics, ir, power, gatesim, equiv, rtl, crossings, coverage, mutants, sdc,
+constrained and exceptions; goals stay open in `signoff/pending`. Of the project's own checks, the
 scan shift and four-state simulations pass, the targets script meets the SLVT share and the 30 ps register skew at
 both corners, and the recurrence stage balance fails (215.5 ps against 80 ps), also listed in `signoff/pending`.
 No `make signoff` in one piece has run with the balanced tree; the last one in one piece (R14, at commit `469a89b`,
