@@ -95,8 +95,9 @@ cells in their fences (runs record R12). The ECO stage does not move its own rep
 | `make signoff` | the clean rebuild to GDS and hand-off views, the sign-off command and the project's own scripts |
 | `make views` | hand-off views of the routed block: Liberty per corner, abstract LEF, netlist, SPEF, GDS, SDC |
 
-The test command is `.ci/run`. On commit `5f09b82` it passed on a fresh clone with an empty HOME in 23 min (1,355 s,
-`CI_THREADS=3`, beside the second sign-off run of R16); later commits change only records and this file. On commit
+The test command is `.ci/run`. On commit `905a6ff` it passed on a fresh clone with an empty HOME in 21 min (1,245 s,
+`CI_THREADS=3`, beside a 12-thread `make signoff`); later commits change only this file. On commit `5f09b82` it
+passed in 23 min (1,355 s, `CI_THREADS=3`, beside the second sign-off run of R16). On commit
 `c837c7e` it passed in 29 min (1,757 s, `CI_THREADS=3`, beside R16's 12-thread detailed route). On commit `bede47e` it passed on a fresh clone with an empty HOME in 33 min (1,986 s,
 `CI_THREADS=3`, beside the 10-thread detailed route of another `make signoff`). On commit `e6869b1` it passed on a fresh clone with an empty HOME in 35 min (2,073 s,
 `CI_THREADS=3`, beside the 12-thread detailed route of runs record R12's trial e). On commit `2e806b9` it passed on a fresh clone with an empty HOME in 29 min (1,745 s,
