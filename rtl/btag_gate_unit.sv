@@ -105,13 +105,8 @@ module btag_gate_unit #(
     .gclk    (update_clk)
   );
 
-  // Phase select of the row shifts
-  logic [PHASE_BITS-1:0] phase_q;
-
-  always_ff @(posedge clk) begin
-    phase_q <= phase_next;
-  end
-
+  // Register each lane's row shifts of the next phase, so that the phase select lies ahead of the curve
+  // stage. Loaded on every edge, they always hold the shifts of the phase in the curve stage.
   logic [11:0] row_shifts [PHASES][LANES];
 
   for (genvar p = 0; p < PHASES; p++) begin : g_phase
@@ -127,11 +122,15 @@ module btag_gate_unit #(
   logic [LANES*8-1:0] v_next;
 
   for (genvar l = 0; l < LANES; l++) begin : g_curve
-    logic [11:0] shifts;
-    assign shifts = row_shifts[phase_q][l];
-    assign z_gate_next[8*l+:8] = sigmoid(narrow_sum(sum_z[13*l+:13], shifts[3:0]));
-    assign r_gate_next[8*l+:8] = sigmoid(narrow_sum(sum_r[13*l+:13], shifts[7:4]));
-    assign v_next[8*l+:8] = narrow_sum(sum_v[13*l+:13], shifts[11:8]);
+    logic [11:0] shifts_q;
+
+    always_ff @(posedge clk) begin
+      shifts_q <= row_shifts[phase_next][l];
+    end
+
+    assign z_gate_next[8*l+:8] = sigmoid(narrow_sum(sum_z[13*l+:13], shifts_q[3:0]));
+    assign r_gate_next[8*l+:8] = sigmoid(narrow_sum(sum_r[13*l+:13], shifts_q[7:4]));
+    assign v_next[8*l+:8] = narrow_sum(sum_v[13*l+:13], shifts_q[11:8]);
   end
 
   logic [LANES*8-1:0] z_gate_curve_q;
@@ -147,65 +146,100 @@ module btag_gate_unit #(
   end
 
   // Form the candidate input from the reset product and the input part
-  // The input part enters the product sum at weight 256, which equals adding it after the shift.
-  logic [LANES*8-1:0] candidate_next;
+  // The input part enters the product sum at weight 256, which equals adding it after the shift. The
+  // candidate is registered on 10 bits and saturated to 8 in the tanh stage.
+  logic [LANES*10-1:0] candidate_wide_next;
 
   for (genvar l = 0; l < LANES; l++) begin : g_product
     logic signed [16:0] product;
     logic signed [17:0] total;
     assign product = $signed({1'b0, r_gate_q[8*l+:8]}) * $signed(v_q[8*l+:8]);
     assign total = 18'(product) + 18'sd128 + $signed({in_a[8*l+7], in_a[8*l+7], in_a[8*l+:8], 8'b0});
-    assign candidate_next[8*l+:8] = saturate_8(10'(total >>> 8));
+    assign candidate_wide_next[10*l+:10] = 10'(total >>> 8);
   end
 
-  logic [LANES*8-1:0] candidate_q;
-  logic [LANES*8-1:0] z_gate_product_inv_q;
-  logic [LANES*8-1:0] state_product_inv_q;
+  logic [LANES*10-1:0] candidate_wide_q;
+  logic [LANES*8-1:0]  z_gate_product_inv_q;
+  logic [LANES*8-1:0]  state_product_inv_q;
 
   // Carry z and h inverted here, because the kit's flops have only QN and each copy then takes the previous QN directly
   always_ff @(posedge product_clk) begin
-    candidate_q <= candidate_next;
+    candidate_wide_q <= candidate_wide_next;
     z_gate_product_inv_q <= ~z_gate_curve_q;
     state_product_inv_q <= ~state_curve_q;
   end
 
-  // Apply tanh and form the difference h - n on 9 bits
-  logic [LANES*8-1:0] tanh_next;
-  logic [LANES*9-1:0] difference_next;
+  // Saturate the candidate, apply tanh and form the difference h - n on 9 bits. Recode z into radix-4
+  // digits for the update product: digit i is -2 z[2i+1] + z[2i] + z[2i-1], one of -2 to 2.
+  logic [LANES*8-1:0]  tanh_next;
+  logic [LANES*9-1:0]  difference_next;
+  logic [LANES*17-1:0] z_digits_next;
 
   for (genvar l = 0; l < LANES; l++) begin : g_tanh
     logic [7:0] candidate;
     logic [8:0] magnitude;
     logic [8:0] state_9;
-    assign candidate = candidate_q[8*l+:8];
+    logic [10:0] z_bits;
+    assign candidate = saturate_8(candidate_wide_q[10*l+:10]);
     assign magnitude = {2'b00, curve_magnitude(magnitude_9(candidate))};
     assign state_9 = ~{state_product_inv_q[8*l+7], state_product_inv_q[8*l+:8]};
     assign tanh_next[8*l+:8] = candidate[7] ? 8'(-magnitude) : magnitude[7:0];
     assign difference_next[9*l+:9] = candidate[7] ? state_9 + magnitude : state_9 - magnitude;
+
+    // z with a zero below bit 0 and two zeros above bit 7
+    assign z_bits = {2'b00, ~z_gate_product_inv_q[8*l+:8], 1'b0};
+    for (genvar i = 0; i < 4; i++) begin : g_digit
+      logic [2:0] window;
+      assign window = z_bits[2*i+:3];
+      // plus one, plus two, minus one, minus two
+      assign z_digits_next[17*l+4*i+0] = (window == 3'b001) || (window == 3'b010);
+      assign z_digits_next[17*l+4*i+1] = (window == 3'b011);
+      assign z_digits_next[17*l+4*i+2] = (window == 3'b101) || (window == 3'b110);
+      assign z_digits_next[17*l+4*i+3] = (window == 3'b100);
+    end
+    // The top digit is z[7] alone, 0 or plus one
+    assign z_digits_next[17*l+16] = z_bits[8];
   end
 
-  logic [LANES*8-1:0] tanh_q;
-  logic [LANES*9-1:0] difference_q;
-  logic [LANES*8-1:0] z_gate_update_q;
-  logic [LANES*8-1:0] state_update_q;
+  logic [LANES*8-1:0]  tanh_q;
+  logic [LANES*9-1:0]  difference_q;
+  logic [LANES*17-1:0] z_digits_q;
+  logic [LANES*8-1:0]  state_update_q;
 
   always_ff @(posedge update_clk) begin
     tanh_q <= tanh_next;
     difference_q <= difference_next;
-    z_gate_update_q <= ~z_gate_product_inv_q;
+    z_digits_q <= z_digits_next;
     state_update_q <= ~state_product_inv_q;
   end
 
   // Update: n + z(h - n), rounded, or the carried state for a null step
-  // The candidate enters the product sum at weight 256, so one carry-propagate add remains. The result
-  // lies between n and h, so it needs no saturation and only bits 15 to 8 of the sum are kept.
+  // The product z(h - n) is the sum of five partial products, one per radix-4 digit of z. A negative
+  // digit takes the inverted multiple, and its +1 joins the constant operand, where the bits at 0, 2,
+  // 4 and 6 are free; the rounding constant 128 takes bit 7 and the candidate n bits 15 to 8. The
+  // result lies between n and h, so it needs no saturation and only bits 15 to 8 of the sum are kept.
   logic [LANES*8-1:0] new_state;
 
   for (genvar l = 0; l < LANES; l++) begin : g_update
-    logic [15:0] product;
+    logic [15:0] difference;
+    logic [15:0] partial [5];
+    logic [3:0]  negative;
+    logic [15:0] constant;
     logic [15:0] total;
-    assign product = 16'($signed({1'b0, z_gate_update_q[8*l+:8]}) * $signed(difference_q[9*l+:9]));
-    assign total = product + 16'd128 + {tanh_q[8*l+:8], 8'b0};
+    assign difference = 16'($signed(difference_q[9*l+:9]));
+
+    for (genvar i = 0; i < 4; i++) begin : g_partial
+      logic [3:0] digit;
+      logic [15:0] multiple;
+      assign digit = z_digits_q[17*l+4*i+:4];
+      assign multiple = ({16{digit[0]}} & difference) | ({16{digit[1]}} & (difference << 1)) | ({16{digit[2]}} & ~difference) | ({16{digit[3]}} & ~(difference << 1));
+      assign partial[i] = multiple << (2 * i);
+      assign negative[i] = digit[2] | digit[3];
+    end
+    assign partial[4] = {16{z_digits_q[17*l+16]}} & (difference << 8);
+
+    assign constant = {tanh_q[8*l+:8], 1'b1, negative[3], 1'b0, negative[2], 1'b0, negative[1], 1'b0, negative[0]};
+    assign total = partial[0] + partial[1] + partial[2] + partial[3] + partial[4] + constant;
     assign new_state[8*l+:8] = null_step ? state_update_q[8*l+:8] : total[15:8];
   end
 

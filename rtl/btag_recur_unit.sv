@@ -103,36 +103,17 @@ module btag_recur_unit #(
     phase_q <= phase_next;
   end
 
-  // Register the term selects and negated count of each row of the next phase, so that the phase
-  // select and the decode sit ahead of the sum stage. Loaded on every edge, like phase_q, they always
-  // hold the rows of phase_q.
-  logic [39:0] selects_q [LANES][3];
-  logic [3:0]  negated_q [LANES][3];
+  // Register the selected pair value, the negate bit of each term and the negated count of each row of
+  // the next phase, so that the phase select, the decode and the term select sit in the state read
+  // stage, ahead of the sum stage. They load on every edge, like phase_q, from the state that the state
+  // register holds after the edge, so they always hold the terms of phase_q.
+  logic [127:0] state_after;
+  logic [71:0]  pair_sum_after;
+  logic [71:0]  pair_diff_after;
 
-  for (genvar l = 0; l < LANES; l++) begin : g_lane_select
-    for (genvar g = 0; g < 3; g++) begin : g_row_select
-      logic [31:0] row_codes [PHASES];
-      logic [31:0] codes;
-      logic [39:0] selects;
-      logic [7:0]  negate;
-
-      for (genvar p = 0; p < PHASES; p++) begin : g_phase
-        assign row_codes[p] = cfg[48*(3*(LANES*p+l)+g)+16+:32];
-      end
-
-      assign codes = row_codes[phase_next];
-
-      for (genvar m = 0; m < 8; m++) begin : g_pair_code
-        assign selects[5*m+:5] = pair_select(codes[4*m+:2], codes[4*m+2+:2]);
-        assign negate[m] = selects[5*m+4];
-      end
-
-      always_ff @(posedge clk) begin
-        selects_q[l][g] <= selects;
-        negated_q[l][g] <= 4'(negate[0]) + 4'(negate[1]) + 4'(negate[2]) + 4'(negate[3]) + 4'(negate[4]) + 4'(negate[5]) + 4'(negate[6]) + 4'(negate[7]);
-      end
-    end
-  end
+  assign state_after = state_load ? state_next : state_q;
+  assign pair_sum_after = state_load ? pair_sum_next : pair_sum_q;
+  assign pair_diff_after = state_load ? pair_diff_next : pair_diff_q;
 
   // Sum each lane's three rows
   // The sums stay on 13 bits, which hold every sum exactly, and the gate unit saturates them to 12 bits.
@@ -141,29 +122,48 @@ module btag_recur_unit #(
   logic [LANES*13-1:0] sum_v_next;
   logic [LANES*8-1:0]  lane_state_next;
 
-  for (genvar l = 0; l < LANES; l++) begin : g_lane_sum
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [12:0] row_total [3];
 
-    for (genvar g = 0; g < 3; g++) begin : g_row_sum
-      logic [39:0] selects;
-      logic [3:0]  negated;
+    for (genvar g = 0; g < 3; g++) begin : g_row
+      logic [31:0] row_codes [PHASES];
+      logic [31:0] codes;
+      logic [71:0] values_next;
+      logic [7:0]  negate_next;
+      logic [71:0] values_q;
+      logic [7:0]  negate_q;
+      logic [3:0]  negated_q;
       logic [71:0] terms;
       logic [12:0] input_term;
-      assign selects = selects_q[l][g];
-      assign negated = negated_q[l][g];
 
-      // Select and sign each pair term, offset by 256 to drop sign extension
-      for (genvar m = 0; m < 8; m++) begin : g_term
+      for (genvar p = 0; p < PHASES; p++) begin : g_phase
+        assign row_codes[p] = cfg[48*(3*(LANES*p+l)+g)+16+:32];
+      end
+
+      assign codes = row_codes[phase_next];
+
+      // Decode each pair of codes and select its value from the state after the edge
+      for (genvar m = 0; m < 8; m++) begin : g_pair_value
         logic [4:0] term_select;
         logic [8:0] first;
         logic [8:0] second;
-        logic [8:0] value;
+        assign term_select = pair_select(codes[4*m+:2], codes[4*m+2+:2]);
+        assign first = {state_after[16*m+7], state_after[16*m+:8]};
+        assign second = {state_after[16*m+15], state_after[16*m+8+:8]};
+        assign values_next[9*m+:9] = ({9{term_select[0]}} & first) | ({9{term_select[1]}} & second) | ({9{term_select[2]}} & pair_sum_after[9*m+:9]) | ({9{term_select[3]}} & pair_diff_after[9*m+:9]);
+        assign negate_next[m] = term_select[4];
+      end
+
+      always_ff @(posedge clk) begin
+        values_q <= values_next;
+        negate_q <= negate_next;
+        negated_q <= 4'(negate_next[0]) + 4'(negate_next[1]) + 4'(negate_next[2]) + 4'(negate_next[3]) + 4'(negate_next[4]) + 4'(negate_next[5]) + 4'(negate_next[6]) + 4'(negate_next[7]);
+      end
+
+      // Sign each pair term, offset by 256 to drop sign extension
+      for (genvar m = 0; m < 8; m++) begin : g_term
         logic [8:0] signed_value;
-        assign term_select = selects[5*m+:5];
-        assign first = {state_q[16*m+7], state_q[16*m+:8]};
-        assign second = {state_q[16*m+15], state_q[16*m+8+:8]};
-        assign value = ({9{term_select[0]}} & first) | ({9{term_select[1]}} & second) | ({9{term_select[2]}} & pair_sum_q[9*m+:9]) | ({9{term_select[3]}} & pair_diff_q[9*m+:9]);
-        assign signed_value = value ^ {9{term_select[4]}};
+        assign signed_value = values_q[9*m+:9] ^ {9{negate_q[m]}};
         assign terms[9*m+:9] = {~signed_value[8], signed_value[7:0]};
       end
 
@@ -175,7 +175,7 @@ module btag_recur_unit #(
         assign input_term = 13'b0;
       end
 
-      assign row_total[g] = add_terms(terms, (TERM_OFFSET | 13'(negated)) + input_term);
+      assign row_total[g] = add_terms(terms, (TERM_OFFSET | 13'(negated_q)) + input_term);
     end
 
     assign sum_z_next[13*l+:13] = row_total[0];

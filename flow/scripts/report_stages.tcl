@@ -12,14 +12,15 @@ if {$::clock_tree_built} {
 }
 read_parasitics_of $::env(STAGE_DB)
 
-# Name each recurrence stage by the registers or macro pins that end it
+# Name each recurrence stage by the registers or macro pins that end it. The state read stage ends at
+# the state and pair registers and at the selected pair values of every row, which carry the state.
 # Names match both the hierarchical (u_gate/x) and the flat (u_gate.x) netlist.
 set stages {
-  read    {u_recur[./](state_q|pair_sum_q|pair_diff_q)\\?\[}
+  read    {u_recur[./](state_q|pair_sum_q|pair_diff_q|g_lane\\?\[[0-9]+\\?\][./]g_row\\?\[[0-9]+\\?\][./]values_q)\\?\[}
   sum     {u_recur[./](sum_[zrv]_inv_q|lane_state_inv_q)\\?\[}
   curve   {u_gate[./](z_gate_curve_q|r_gate_q|v_q|state_curve_q)\\?\[}
-  product {u_gate[./](candidate_q|z_gate_product_inv_q|state_product_inv_q)\\?\[}
-  tanh    {u_gate[./](tanh_q|difference_q|z_gate_update_q|state_update_q)\\?\[}
+  product {u_gate[./](candidate_wide_q|z_gate_product_inv_q|state_product_inv_q)\\?\[}
+  tanh    {u_gate[./](tanh_q|difference_q|z_digits_q|state_update_q)\\?\[}
   write   {u_state_(lo|hi)$}
 }
 
