@@ -473,13 +473,15 @@ Each row names the registers that load at the end of the cycle.
      - state read data or zero (rank 0), pair sums and differences of
        ``h``; input sums ``X`` of z, r and n, each four selected pair terms
        plus the row constant in one carry-save sum; recurrent weight rows
-       of the next phase selected and decoded
-     - state register (held for all phases), input sums, recurrent term
-       selects and negated counts
+       of the next phase selected and decoded, and each row's eight pair
+       values (0, ``a``, ``b``, ``a + b`` or ``a - b``) selected from the
+       state that the state register holds after the edge
+     - state register (held for all phases), input sums, recurrent pair
+       values, negate bits and negated counts
    * - ``T + 2``
      - sum
-     - 8-term sums of ``R`` plus ``X`` on 13 bits, which hold every sum
-       exactly; n input part narrowed
+     - pair values signed, 8-term sums of ``R`` plus ``X`` on 13 bits,
+       which hold every sum exactly; n input part narrowed
      - z, r and v sums, lane state, ``a``
    * - ``T + 3``
      - curve
@@ -487,30 +489,37 @@ Each row names the registers that load at the end of the cycle.
      - z, r, v, lane state
    * - ``T + 4``
      - product
-     - reset product, add ``a``, round, ``sat8``
-     - candidate ``c``
+     - reset product, add ``a``, round
+     - candidate ``c`` on 10 bits, before ``sat8``
    * - ``T + 5``
      - tanh
-     - ``T(c)``, 9-bit difference ``h - n``
-     - ``n``, ``d``
+     - ``sat8`` of ``c``, ``T(c)``, 9-bit difference ``h - n``; z recoded
+       into five radix-4 digits
+     - ``n``, ``d``, digits of z
    * - ``T + 6``
      - update
-     - update product, add ``n``, round, null select (the result lies
-       between ``n`` and ``h``, so it is not saturated)
+     - update product as five partial products, add ``n``, round, null
+       select (the result lies between ``n`` and ``h``, so it is not
+       saturated)
      - ``u_state_lo`` write (phase 1: ``u_state_hi`` at ``T + 7``)
 
 Weight select registers. The recurrent unit, the input unit and the head
-each select their weight rows by phase. Each unit registers the decoded
-term selects of its rows (5 bits per pair: first, second, sum, difference,
-negate) and the row's constant one cycle ahead, from the next phase
-(``phase_next`` of the sequencer, or the head's own next phase). The
-constant is the count of negated pairs in the recurrent unit, and the
-offset bias plus the negate bits plus the operand offsets in the input unit
-and the head. These registers load on every edge, as the phase registers
-do, so they always hold the rows of the current phase, and the phase
-fan-out, the 4:1 row select and the decode lie in the cycle before the sum.
-The configuration reaches them as the static crossing, one cycle later
-than it reached the sums before, which the guard of 32 cycles covers.
+each select their weight rows by phase. The input unit and the head
+register the decoded term selects of their rows (5 bits per pair: first,
+second, sum, difference, negate) and the row's constant one cycle ahead,
+from the next phase (``phase_next`` of the sequencer, or the head's own
+next phase). The constant is the offset bias plus the negate bits plus the
+operand offsets. The recurrent unit goes one step further: it registers
+each row's selected pair values (9 bits each), the negate bits and the
+count of negated pairs, decoded from ``phase_next`` and selected from the
+state register's next contents (the new read at a load, otherwise the
+held state). The gate unit registers each lane's row shifts from
+``phase_next`` in the same way. These registers load on every edge, as
+the phase registers do, so they always hold the rows of the current phase,
+and the phase fan-out, the 4:1 row select and the decode lie in the cycle
+before the stage that uses them. The configuration reaches them as the
+static crossing, one cycle later than it reached the sums before, which
+the guard of 32 cycles covers.
 
 The stage boundaries were set from the slack of the synthesized, unplaced
 netlist, and the state read stage (``T + 1``) is not yet balanced. Their placed
