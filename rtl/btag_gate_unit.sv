@@ -72,11 +72,14 @@ module btag_gate_unit #(
     magnitude_9 = value[7] ? 9'(-$signed({value[7], value})) : {1'b0, value};
   endfunction
 
-  // Sigmoid as 128 plus the curve, unsigned
-  function automatic logic [7:0] sigmoid(input logic [7:0] value);
-    logic [6:0] magnitude;
-    magnitude = curve_magnitude(magnitude_9(value));
-    sigmoid = value[7] ? 8'(8'd128 - {1'b0, magnitude}) : {1'b1, magnitude};
+  // Sigmoid as 128 plus the curve, unsigned, in two halves: the sign and the curve magnitude of the
+  // input (curve stage), then 128 minus or plus the magnitude (product stage)
+  function automatic logic [7:0] sigmoid_half(input logic [7:0] value);
+    sigmoid_half = {value[7], curve_magnitude(magnitude_9(value))};
+  endfunction
+
+  function automatic logic [7:0] sigmoid_whole(input logic [7:0] half);
+    sigmoid_whole = half[7] ? 8'(8'd128 - {1'b0, half[6:0]}) : {1'b1, half[6:0]};
   endfunction
 
   // Gate clocks of the stage registers
@@ -116,9 +119,9 @@ module btag_gate_unit #(
     end
   end
 
-  // Saturate and narrow the sums, and apply sigmoid to z and r
-  logic [LANES*8-1:0] z_gate_next;
-  logic [LANES*8-1:0] r_gate_next;
+  // Saturate and narrow the sums, and take the first half of the sigmoid of z and r
+  logic [LANES*8-1:0] z_half_next;
+  logic [LANES*8-1:0] r_half_next;
   logic [LANES*8-1:0] v_next;
 
   for (genvar l = 0; l < LANES; l++) begin : g_curve
@@ -128,32 +131,36 @@ module btag_gate_unit #(
       shifts_q <= row_shifts[phase_next][l];
     end
 
-    assign z_gate_next[8*l+:8] = sigmoid(narrow_sum(sum_z[13*l+:13], shifts_q[3:0]));
-    assign r_gate_next[8*l+:8] = sigmoid(narrow_sum(sum_r[13*l+:13], shifts_q[7:4]));
+    assign z_half_next[8*l+:8] = sigmoid_half(narrow_sum(sum_z[13*l+:13], shifts_q[3:0]));
+    assign r_half_next[8*l+:8] = sigmoid_half(narrow_sum(sum_r[13*l+:13], shifts_q[7:4]));
     assign v_next[8*l+:8] = narrow_sum(sum_v[13*l+:13], shifts_q[11:8]);
   end
 
-  logic [LANES*8-1:0] z_gate_curve_q;
-  logic [LANES*8-1:0] r_gate_q;
+  logic [LANES*8-1:0] z_half_q;
+  logic [LANES*8-1:0] r_half_q;
   logic [LANES*8-1:0] v_q;
   logic [LANES*8-1:0] state_curve_q;
 
   always_ff @(posedge curve_clk) begin
-    z_gate_curve_q <= z_gate_next;
-    r_gate_q <= r_gate_next;
+    z_half_q <= z_half_next;
+    r_half_q <= r_half_next;
     v_q <= v_next;
     state_curve_q <= lane_state;
   end
 
-  // Form the candidate input from the reset product and the input part
-  // The input part enters the product sum at weight 256, which equals adding it after the shift. The
+  // Complete the sigmoid of z and r, and form the candidate input from the reset product and the input
+  // part. The input part enters the product sum at weight 256, which equals adding it after the shift. The
   // candidate is registered on 10 bits and saturated to 8 in the tanh stage.
   logic [LANES*10-1:0] candidate_wide_next;
+  logic [LANES*8-1:0]  z_gate_next;
 
   for (genvar l = 0; l < LANES; l++) begin : g_product
+    logic [7:0] r_gate;
     logic signed [16:0] product;
     logic signed [17:0] total;
-    assign product = $signed({1'b0, r_gate_q[8*l+:8]}) * $signed(v_q[8*l+:8]);
+    assign r_gate = sigmoid_whole(r_half_q[8*l+:8]);
+    assign z_gate_next[8*l+:8] = sigmoid_whole(z_half_q[8*l+:8]);
+    assign product = $signed({1'b0, r_gate}) * $signed(v_q[8*l+:8]);
     assign total = 18'(product) + 18'sd128 + $signed({in_a[8*l+7], in_a[8*l+7], in_a[8*l+:8], 8'b0});
     assign candidate_wide_next[10*l+:10] = 10'(total >>> 8);
   end
@@ -165,7 +172,7 @@ module btag_gate_unit #(
   // Carry z and h inverted here, because the kit's flops have only QN and each copy then takes the previous QN directly
   always_ff @(posedge product_clk) begin
     candidate_wide_q <= candidate_wide_next;
-    z_gate_product_inv_q <= ~z_gate_curve_q;
+    z_gate_product_inv_q <= ~z_gate_next;
     state_product_inv_q <= ~state_curve_q;
   end
 
@@ -179,15 +186,15 @@ module btag_gate_unit #(
     logic [7:0] candidate;
     logic [8:0] magnitude;
     logic [8:0] state_9;
-    logic [10:0] z_bits;
+    logic [8:0] z_bits;
     assign candidate = saturate_8(candidate_wide_q[10*l+:10]);
     assign magnitude = {2'b00, curve_magnitude(magnitude_9(candidate))};
     assign state_9 = ~{state_product_inv_q[8*l+7], state_product_inv_q[8*l+:8]};
     assign tanh_next[8*l+:8] = candidate[7] ? 8'(-magnitude) : magnitude[7:0];
     assign difference_next[9*l+:9] = candidate[7] ? state_9 + magnitude : state_9 - magnitude;
 
-    // z with a zero below bit 0 and two zeros above bit 7
-    assign z_bits = {2'b00, ~z_gate_product_inv_q[8*l+:8], 1'b0};
+    // z with a zero below bit 0
+    assign z_bits = {~z_gate_product_inv_q[8*l+:8], 1'b0};
     for (genvar i = 0; i < 4; i++) begin : g_digit
       logic [2:0] window;
       assign window = z_bits[2*i+:3];

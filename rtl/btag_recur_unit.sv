@@ -69,21 +69,25 @@ module btag_recur_unit #(
     .gclk    (sum_clk)
   );
 
-  // Zero the state at rank 0 and form pair sums and differences
+  // Form pair sums and differences of the read data, and zero the state at rank 0
+  logic [71:0]  pair_sum_read;
+  logic [71:0]  pair_diff_read;
   logic [127:0] state_next;
   logic [71:0]  pair_sum_next;
   logic [71:0]  pair_diff_next;
 
-  assign state_next = state_zero ? 128'b0 : state_rd_data;
-
   for (genvar m = 0; m < 8; m++) begin : g_pair
     logic [8:0] first;
     logic [8:0] second;
-    assign first = {state_next[16*m+7], state_next[16*m+:8]};
-    assign second = {state_next[16*m+15], state_next[16*m+8+:8]};
-    assign pair_sum_next[9*m+:9] = first + second;
-    assign pair_diff_next[9*m+:9] = first - second;
+    assign first = {state_rd_data[16*m+7], state_rd_data[16*m+:8]};
+    assign second = {state_rd_data[16*m+15], state_rd_data[16*m+8+:8]};
+    assign pair_sum_read[9*m+:9] = first + second;
+    assign pair_diff_read[9*m+:9] = first - second;
   end
+
+  assign state_next = state_zero ? 128'b0 : state_rd_data;
+  assign pair_sum_next = state_zero ? 72'b0 : pair_sum_read;
+  assign pair_diff_next = state_zero ? 72'b0 : pair_diff_read;
 
   // State register, held for every phase of a step
   logic [127:0] state_q;
@@ -106,14 +110,18 @@ module btag_recur_unit #(
   // Register the selected pair value, the negate bit of each term and the negated count of each row of
   // the next phase, so that the phase select, the decode and the term select sit in the state read
   // stage, ahead of the sum stage. They load on every edge, like phase_q, from the state that the state
-  // register holds after the edge, so they always hold the terms of phase_q.
+  // register holds after the edge, so they always hold the terms of phase_q. The values take the read
+  // data before the rank-0 zero; a load of a zero state clears the four value selects instead, which
+  // leaves every value 0 (a negated zero is exact, as above).
   logic [127:0] state_after;
   logic [71:0]  pair_sum_after;
   logic [71:0]  pair_diff_after;
+  logic         clear_values;
 
-  assign state_after = state_load ? state_next : state_q;
-  assign pair_sum_after = state_load ? pair_sum_next : pair_sum_q;
-  assign pair_diff_after = state_load ? pair_diff_next : pair_diff_q;
+  assign state_after = state_load ? state_rd_data : state_q;
+  assign pair_sum_after = state_load ? pair_sum_read : pair_sum_q;
+  assign pair_diff_after = state_load ? pair_diff_read : pair_diff_q;
+  assign clear_values = state_load & state_zero;
 
   // Sum each lane's three rows
   // The sums stay on 13 bits, which hold every sum exactly, and the gate unit saturates them to 12 bits.
@@ -145,12 +153,14 @@ module btag_recur_unit #(
       // Decode each pair of codes and select its value from the state after the edge
       for (genvar m = 0; m < 8; m++) begin : g_pair_value
         logic [4:0] term_select;
+        logic [3:0] value_select;
         logic [8:0] first;
         logic [8:0] second;
         assign term_select = pair_select(codes[4*m+:2], codes[4*m+2+:2]);
         assign first = {state_after[16*m+7], state_after[16*m+:8]};
         assign second = {state_after[16*m+15], state_after[16*m+8+:8]};
-        assign values_next[9*m+:9] = ({9{term_select[0]}} & first) | ({9{term_select[1]}} & second) | ({9{term_select[2]}} & pair_sum_after[9*m+:9]) | ({9{term_select[3]}} & pair_diff_after[9*m+:9]);
+        assign value_select = term_select[3:0] & {4{~clear_values}};
+        assign values_next[9*m+:9] = ({9{value_select[0]}} & first) | ({9{value_select[1]}} & second) | ({9{value_select[2]}} & pair_sum_after[9*m+:9]) | ({9{value_select[3]}} & pair_diff_after[9*m+:9]);
         assign negate_next[m] = term_select[4];
       end
 

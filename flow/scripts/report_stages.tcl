@@ -18,7 +18,7 @@ read_parasitics_of $::env(STAGE_DB)
 set stages {
   read    {u_recur[./](state_q|pair_sum_q|pair_diff_q|g_lane\\?\[[0-9]+\\?\][./]g_row\\?\[[0-9]+\\?\][./]values_q)\\?\[}
   sum     {u_recur[./](sum_[zrv]_inv_q|lane_state_inv_q)\\?\[}
-  curve   {u_gate[./](z_gate_curve_q|r_gate_q|v_q|state_curve_q)\\?\[}
+  curve   {u_gate[./](z_half_q|r_half_q|v_q|state_curve_q)\\?\[}
   product {u_gate[./](candidate_wide_q|z_gate_product_inv_q|state_product_inv_q)\\?\[}
   tanh    {u_gate[./](tanh_q|difference_q|z_digits_q|state_update_q)\\?\[}
   write   {u_state_(lo|hi)$}
