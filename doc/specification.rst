@@ -16,10 +16,13 @@ in the Sora-BTAG interface. This document fixes the function bit for bit,
 the cycle schedule, the resets, clocks, scan and the floorplan, and derives
 the main sizes and margins.
 
-RTL freeze. The RTL is frozen at commit ``6837891`` (the weight select
+RTL freeze. The RTL was frozen at commit ``6837891`` (the weight select
 registers), with ``LANES = 4`` and the outline under Floorplan. From then
 on an RTL change needs a reason from a report, a review finding or a
-failing test, and its commit message gives that reason.
+failing test, and its commit message gives that reason. Two such changes
+followed, both for the stage-slack report (see Pipeline stages): the
+re-cuts of the recurrence stages at commits ``71a2ce1`` and ``d8f8536``.
+The RTL is frozen at ``d8f8536``.
 
 Normal operation
 ================
@@ -475,7 +478,8 @@ Each row names the registers that load at the end of the cycle.
        plus the row constant in one carry-save sum; recurrent weight rows
        of the next phase selected and decoded, and each row's eight pair
        values (0, ``a``, ``b``, ``a + b`` or ``a - b``) selected from the
-       state that the state register holds after the edge
+       state that the state register holds after the edge (a load at
+       rank 0 clears the value selects instead of zeroing the read data)
      - state register (held for all phases), input sums, recurrent pair
        values, negate bits and negated counts
    * - ``T + 2``
@@ -485,12 +489,14 @@ Each row names the registers that load at the end of the cycle.
      - z, r and v sums, lane state, ``a``
    * - ``T + 3``
      - curve
-     - ``sat12``, shift and ``sat8``, sigmoid of z and r, narrow v
-     - z, r, v, lane state
+     - ``sat12``, shift and ``sat8``; sign and curve magnitude of z and
+       r; narrow v
+     - z and r halves, v, lane state
    * - ``T + 4``
      - product
-     - reset product, add ``a``, round
-     - candidate ``c`` on 10 bits, before ``sat8``
+     - sigmoid of z and r completed (128 minus or plus the magnitude);
+       reset product, add ``a``, round
+     - candidate ``c`` on 10 bits, before ``sat8``; z
    * - ``T + 5``
      - tanh
      - ``sat8`` of ``c``, ``T(c)``, 9-bit difference ``h - n``; z recoded
@@ -749,11 +755,17 @@ bus. It is fixed at RTL freeze from the measured synthesis area.
 the scan swap. ``A_macros`` is 1,190.5 um2 (two 16.72 x 21.60 buffers and
 two 8.36 x 28.00 register files).
 
-Frozen outline. At RTL freeze (commit ``6837891``, ``LANES = 4``) the
-synthesized netlist has 69,674 cells of 8,543.6 um2. ``A_core`` is then
-18,719.4 um2, and the core is 359 rows of 3,591 sites, 193.914 x
-96.930 um (18,796.1 um2, 51.8% at the start). With margins of 2.430 um
-(south) and 2.160 um the die is 198.234 x 101.520 um, **20,124.7 um2**.
+Frozen outline. The outline was first fixed at commit ``6837891``
+(69,674 cells of 8,543.6 um2; 359 rows of 3,591 sites, die 198.234 x
+101.520 um). The first re-cut of the recurrence stages (commit
+``71a2ce1``) synthesized to 8,027.0 um2 of cells, which that outline held
+at 49.0%. ``A_core`` is then 17,725.9 um2, and the core is 349 rows of
+3,490 sites, 188.460 x 94.230 um (17,758.6 um2, 51.9% at the start).
+With margins of 2.430 um (south) and 2.160 um the die is 192.780 x
+98.820 um, **19,050.5 um2**. The frozen RTL (commit ``d8f8536``, the
+second re-cut) synthesizes to 64,567 cells of 8,143.8 um2, which fill
+this outline to 52.6% at the start; the formula would give 351 rows of
+3,511 sites, and the outline was not sized again.
 The floorplan stage takes these rows and sites from ``FROZEN_CORE_ROWS``
 and ``FROZEN_CORE_SITES`` in ``flow/flow.mk`` and no longer sizes the core
 from the synthesis area.
@@ -903,8 +915,9 @@ and the first placement 100,827 and 65,865 instances (without taps and
 macros), so ``LANES`` is 4. The engine's carry-save row sums, the 8 by 9
 products and the inverters that the kit's QN-only flops need make up most
 of the difference from the plan. The weight select registers (see Pipeline
-stages) added about 1,100 flops and their selects, and synthesis of the
-frozen RTL gives 69,674 cells. The outline follows the formula under
+stages) added about 1,100 flops and their selects, and synthesis gave
+69,674 cells at the first freeze; the re-cuts of the recurrence stages
+brought the frozen RTL to 64,567 cells. The outline follows the formula under
 Floorplan and is frozen there.
 
 Timing budget per stage
