@@ -30,9 +30,11 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        delay, memory stages included, and the cut points follow trial
        synthesis.
      - stage-slack report at placement (runs/), every recurrence stage
-       within 80 ps; run R05 (frozen RTL): spread 140.8 ps at placement,
-       122.2 ps after the clock tree; run R06: 130.0 ps on the final
-       database
+       within 80 ps; run R05 (first frozen RTL): spread 140.8 ps at
+       placement, 122.2 ps after the clock tree; run R06: 130.0 ps on the
+       final database; R16: 215.5 ps; after the two re-cuts of runs
+       record R18 to R20, R20: 102.2 ps at placement, 128.6 ps on the
+       final database
      - open
    * - R2
      - With back-to-back events, the head's read of jet 7 fell in the same

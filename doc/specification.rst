@@ -527,12 +527,14 @@ before the stage that uses them. The configuration reaches them as the
 static crossing, one cycle later than it reached the sums before, which
 the guard of 32 cycles covers.
 
-The stage boundaries were set from the slack of the synthesized, unplaced
-netlist, and the state read stage (``T + 1``) is not yet balanced. Their placed
-slacks must lie within 80 ps of one another. If the stage-slack report of
-the first placement shows otherwise, the cut points are moved, and this
-table is brought up to date with the RTL. Up to 8 stages can be added
-before the recurrence bound is reached.
+The stage boundaries were first set from the slack of the synthesized,
+unplaced netlist, and then moved twice after RTL freeze for the stage-slack
+report of the final database (commits ``71a2ce1`` and ``d8f8536``; runs
+record R18 to R20). The slacks must lie within 80 ps of one another; they
+do not yet. On the R20 final database the spread is 128.6 ps (R16, before
+the moves: 215.5 ps), and the state read stage is the lowest, set by the
+sequencer's phase fan-out (``phase_next``) into the recurrent rows' select.
+Up to 8 stages can be added before the recurrence bound is reached.
 
 The head takes a jet's state in cycle ``R + 1``, where ``R`` is the cycle
 of its read, and presents the score word in cycle ``R + P + 6``. Each ReLU
@@ -761,8 +763,8 @@ Frozen outline. The outline was first fixed at commit ``6837891``
 ``71a2ce1``) synthesized to 8,027.0 um2 of cells, which that outline held
 at 49.0%. ``A_core`` is then 17,725.9 um2, and the core is 349 rows of
 3,490 sites, 188.460 x 94.230 um (17,758.6 um2, 51.9% at the start).
-With margins of 2.430 um (south) and 2.160 um the die is 192.780 x
-98.820 um, **19,050.5 um2**. The frozen RTL (commit ``d8f8536``, the
+With margins of 2.970 um (south) and 2.160 um the die is 192.780 x
+99.360 um, **19,154.6 um2**. The frozen RTL (commit ``d8f8536``, the
 second re-cut) synthesizes to 64,567 cells of 8,143.8 um2, which fill
 this outline to 52.6% at the start; the formula would give 351 rows of
 3,511 sites, and the outline was not sized again.

@@ -28,7 +28,7 @@ export BUFFER_CELL = BUFx2_ASAP7_75t_L
 export CORE_UTILIZATION = 0.52
 # Outline fixed at RTL freeze: the 2:1 core that gives 52% for the first re-cut's netlist (8,027.0 um2
 # of cells and 1,190.5 um2 of macros), 349 rows of 3,490 sites, 188.460 x 94.230 um; die 192.780 x
-# 98.820 um (19,050.5 um2). The frozen RTL's netlist (8,143.8 um2) fills it to 52.6% at the start.
+# 99.360 um (19,154.6 um2). The frozen RTL's netlist (8,143.8 um2) fills it to 52.6% at the start.
 # Empty these to size the core from the synthesized area again.
 export FROZEN_CORE_ROWS ?= 349
 export FROZEN_CORE_SITES ?= 3490

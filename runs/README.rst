@@ -270,3 +270,39 @@ routed). A dash means the stage was not reached.
      - 0
      - 0 router violations; the kit's deck passes
      - 56.3% placed, 60.4% final
+   * - R18: first re-cut of the recurrence stages, old outline (``make signoff``, 12 threads, stopped after placement)
+     - ``71a2ce1``
+     - placement
+     - +100.8
+     - 0
+     - \-
+     - \-
+     - \-
+     - 49.0% at the start (outside 52 +- 1%)
+   * - R19: first re-cut, outline sized again (stopped after placement)
+     - ``71a2ce1``
+     - placement
+     - +55.2
+     - 0
+     - \-
+     - \-
+     - \-
+     - 51.9% at the start
+   * - c3: third re-cut, trial at 3 threads (not committed)
+     - trial
+     - placement
+     - +66.6
+     - 0
+     - \-
+     - \-
+     - \-
+     - 54% at the start (outside 52 +- 1%)
+   * - R20: second re-cut, ``make signoff`` in one piece at ``d8f8536`` (clean clone, 12 threads)
+     - ``d8f8536``
+     - GDS, views, a full sign-off run (SIGNOFF FAIL: electrical, slew on two nets) and the project's scripts
+     - +51.4 (placed), +44.5 (tree stage), +1.1 (global route), -5.5 (routed), +54.6 (after the ECO's Vt swap); sign-off +54.59
+     - -0.006 (routed), 0 (after the ECO)
+     - +13.9 (SS), +6.9 (FF) routed; +6.90 (FF) at sign-off
+     - 0
+     - 0 router violations
+     - 52.6% at the start, 61.9% final

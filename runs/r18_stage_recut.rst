@@ -59,8 +59,8 @@ First re-cut (``71a2ce1``), keeping the function and every cycle:
 The synthesized netlist shrank from 8,543.6 to 8,027.0 um2 of cells,
 which the frozen outline held at 49.0%, outside the floorplan check's
 52 +- 1%. The outline was fixed again from the specification's formula
-(``75e85c6``): 349 rows of 3,490 sites, die 192.780 x 98.820 um
-(19,050.5 um2), 51.9% at the start.
+(``75e85c6``): 349 rows of 3,490 sites, die 192.780 x 99.360 um
+(19,154.6 um2), 51.9% at the start.
 
 Second re-cut (``d8f8536``), for the first re-cut's placed paths (the
 curve stage ended in the sigmoid's final add; the read stage's worst path
@@ -164,6 +164,15 @@ Runs
      - 105.1
      - 89.6
      - +1.1
+   * - R20 final
+     - 54.6
+     - 183.2
+     - 147.4
+     - 174.1
+     - 98.5
+     - 107.5
+     - 128.6
+     - +54.6
 
 The tanh stage's logic is the same in R19 and R20, yet its placed slack
 moved from 209.4 to 130.8 ps: synthesis and placement of the whole block
@@ -186,3 +195,43 @@ netlist to 54% of the outline at the start, outside the floorplan check's
 ``make signoff`` at ``bcfa958`` (R17, one piece, balanced clock trees)
 was stopped in global route by the end of a working session and has no
 figures.
+
+R20 through sign-off
+--------------------
+
+``make signoff`` at ``d8f8536`` in one piece: 11,810 s (3 h 17 min) at 12
+threads, exit status 2; 24.6 GB peak. Detailed route: 18,045 violations
+after the first pass, 0 at the end; setup -5.5 ps at SS on one path, which
+the ECO stage's Vt swap (17 cells to SLVT) brought to +54.6 ps. The ECO
+stage found 50 pins over the slew limit on the extracted wires and, with
+its design repair off, left them.
+
+The sign-off run (log in ``runs/r20_signoff.txt``, figures in
+``runs/signoff.csv``) gave SIGNOFF FAIL: 25 checks passed; electrical
+failed on slew alone (45 pins at SS, 46 at TT, 50 at FF, both modes,
+worst 0.3917 ns at FF against 0.32 ns), all on two nets of the input
+unit's phase fan-out: ``u_input/net4319`` (a placement buffer, BUFx5,
+driving 69 pins) and ``u_input/_06495_`` (INVx13 driving 52); goals stay
+open. Setup +54.59 ps (``func``, SS), hold +6.90 ps (FF); IR drop 1.84%
+(VDD), 2.35% (VSS); power 44.96 mW; mutants 93.3% and 95%; coverage 100%.
+The project's scripts: scan shift and four-state pass; targets pass
+(``runs/r20_targets.rpt``: SLVT 19.3%, register skew 20.1 and 24.7 ps at
+SS); stage balance fails at 128.6 ps (``runs/r20_stage_slack.rpt``).
+
+The state read stage is now the lowest. Its worst path on the final
+database runs from the sequencer's valid bit through ``phase_next`` and
+three placed buffers (fanout 31, 50 and 52, about 355 ps) into the row
+select of the recurrent unit. The same fan-out feeds the input unit's row
+constants (R20's worst path at global route) and the two slew nets. A
+registered copy of the next phase per unit, loaded one cycle earlier by
+the sequencer, is the next change that these paths call for; it was not
+made.
+
+Commit ``e719fad`` turns on the ECO stage's design repair. R20's routed
+database was taken from there (``make gds views`` from the ECO stage, then
+``make signoff-run``): the repair added 2 cells and one slew buffer and
+left no pin over the limit, with setup +40.1 ps before routing; the
+router, restarted over the whole block, stopped on a pin without access
+point (DRT-1231, the SE pin of ``u_head/g_relu_lane[2].g_pair[0].pick[0]``),
+and the stage took that pin's net off and routed again. That run had not
+finished when this record was written.

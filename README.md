@@ -6,62 +6,68 @@ and returns three signed 8-bit flavor scores per jet. It also carries the track 
 across the block in two register stages. It is one flat ASAP7 block, `sora_btag`, with four SRAM macros,
 closed at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-![Final layout of the frozen RTL (runs record R16, final database with fill)](runs/route_r16.png)
+![Final layout of the frozen RTL (runs record R20, final database with fill)](runs/route_r20.png)
 
-The design is not signed off: the sign-off command's verdict on the latest build is SIGNOFF OPEN, with only the
-two bench goals open, which the specification states for 8 lanes while the block is built at 4. The RTL is frozen
-at commit `6837891` (weight select registers), with the outline fixed at 198.234 x 101.520 um (20,124.7 um2).
+The design is not signed off: the sign-off command's verdict on the latest build (R20) is SIGNOFF FAIL, on slew
+alone: 45 pins at SS (50 at FF) over the 0.32 ns limit, all on two nets of the input unit's phase fan-out; the two
+bench goals stay open, as the specification states them for 8 lanes while the block is built at 4. The RTL is
+frozen at commit `d8f8536`, after two re-cuts of the recurrence stages for the stage-slack report, with the outline
+fixed at 192.780 x 99.360 um (19,154.6 um2).
 
-The latest build is runs record R16: a clean clone of commit `5c0f5d5` ran `make signoff` at 12 threads through
-cloning (R15), then took commit `95221f7`, which turns on the balancing of the clock trees (`CTS_BALANCE`), and went
-on with `make gds views` from the clock-tree stage and `make signoff-run`. Its detailed route left no violation and
-the ECO stage had nothing to repair. The full `signoff run` on its final database (commit `5f09b82`, figures in
-`runs/signoff.csv`, log in `runs/r16_signoff.txt`) passed 26 checks: slack (both modes, all three corners),
-corners, clocks (register clock slew and port skew), placement, size, design, structure, bench, grid, macros,
-routing, drc, lvs, electrical, parasitics, ir, power, gatesim, equiv, rtl, crossings, coverage, mutants, sdc,
-constrained and exceptions; goals stay open in `signoff/pending`. Of the project's own checks, the
-scan shift and four-state simulations pass, the targets script meets the SLVT share and the 30 ps register skew at
-both corners, and the recurrence stage balance fails (215.5 ps against 80 ps), also listed in `signoff/pending`.
-No `make signoff` in one piece has run with the balanced tree; the last one in one piece (R14, at commit `469a89b`,
-10 threads on a shared machine) took 12,724 s (3 h 32 min). Figures below name their run.
+The latest build is runs record R20: `make signoff` in one piece from a clean clone of commit `d8f8536`, 12
+threads, 11,810 s (3 h 17 min), exit status 2 (the sign-off run and the stage balance failed). Its detailed route
+left no violation; the ECO stage swapped 17 cells to SLVT for one -5.5 ps path and did not repair slew (its
+design repair was off). The full `signoff run` on its final database passed 25 checks: slack (both modes, all three
+corners), corners, clocks, placement, size, design, structure, bench, grid, macros, routing, drc, lvs, parasitics,
+ir, power, gatesim, equiv, rtl, crossings, coverage, mutants, sdc, constrained and exceptions; electrical failed
+on slew, and goals stay open in `signoff/pending`. Of the project's own checks, the scan shift and four-state
+simulations pass, the targets script meets the SLVT share and the 30 ps register skew at both corners, and the
+recurrence stage balance fails (128.6 ps against 80 ps; 215.5 ps before the re-cuts), listed in `signoff/pending`.
+Commit `e719fad` turns the ECO stage's slew repair on; R20's routed database is being taken through that ECO
+stage and a second sign-off run, which has no result yet. The figures below are R20's unless a row names another
+run; runs record R16 holds the last build of the RTL before the re-cuts (SIGNOFF OPEN, goals only).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, WNS >= 0 | sign-off: setup +10.61 ps, TNS 0 (`func`); +5,094.6 ps (`shift`) | R16 |
-| Hold | no violation, all corners | sign-off: +6.87 ps at FF, +12.07 ps at TT, +16.31 ps at SS, both modes | R16 |
-| Placed instances | about 50,000 (estimate) | 71,074 without taps and macros; synthesis 69,674 cells | R05 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, WNS >= 0 | sign-off: setup +54.59 ps, TNS 0 (`func`); +5,097 ps (`shift`) | R20 |
+| Hold | no violation, all corners | sign-off: +6.90 ps at FF, +12.02 ps at TT, +13.91 ps at SS, both modes | R20 |
+| Placed instances | about 50,000 (estimate) | 68,061 instances at placement, taps and macros included; synthesis 64,567 cells | R20 |
 | Lane count | 8, or 4 if over | 4, by the lane rule of review finding R10 | R02 |
 | Sustained throughput | 96 steps per 200 cycles (8 lanes) | 48 per 200 cycles, the 4-lane rate (open) | bench `test=workload` |
 | Event latency | 440 cycles (840 at 4 lanes) | 803 cycles (open against 440) | bench, every run |
 | Recurrence read to write-back | at most 16 cycles | 7 cycles at 8 lanes, 9 at 4 lanes, by schedule and assertion | bench |
-| Recurrence stage balance | within 80 ps | spread 215.5 ps on the final database (open); R13: 195.5 ps, R06: 130.0 ps | R16 |
-| Outline | 2:1, 52% at the start | frozen core 193.914 x 96.930 um, 51.8% at the start, 60.4% final | R16 |
-| SLVT share | at most 35% of cells | 20.3% of 77,453 cells | R16 |
-| Scan | 8 chains, full scan | 5 core chains, 3 ring chains; the shift simulation passes on the final netlist | R16 |
-| Clock trees | register skew 30 ps (plan); clock slew 60 ps at TT | skew core_clk 28.7 ps, ring_clk 23.0 ps at SS (20.9 and 15.9 ps at FF); clock slew 48 ps at worst, 0 of 8,020 register clock pins over | R16 |
-| Global-route overflow | none | 0, with 25% of the signal layers' tracks held back (15% on M2, M4 and M6) | R16 |
-| Routing | no violation | 0 router violations; routing check and the kit's deck pass | R16 |
-| Slew | 0.32 ns | no pin over at any corner, worst 0.3006 ns at SS | R16 |
-| RTL against final netlist | equal | rtl check passes (the final stage renames 240 flattened select flops whose names collided with the RTL's array) | R16 |
-| IR drop | at most 3% | 2.20% (VDD), 1.83% (VSS) | R16 |
-| Power | reported | 44.52 mW on the workload at TT (estimate: typical-only SRAM views) | R16 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 90% and 95% | R16 |
+| Recurrence stage balance | within 80 ps | spread 128.6 ps on the final database (open): read 54.6, sum 183.2, curve 147.4, product 174.1, tanh 98.5, write 107.5 ps; R16 215.5 ps | R20 |
+| Outline | 2:1, 52% at the start | frozen core 188.460 x 94.230 um, 52.6% at the start, 61.9% final | R20 |
+| SLVT share | at most 35% of cells | 19.3% of 71,965 cells | R20 |
+| Scan | 8 chains, full scan | 5 core chains, 3 ring chains; the shift simulation passes on the final netlist | R20 |
+| Clock trees | register skew 30 ps (plan); clock slew 60 ps at TT | skew core_clk 20.1 ps, ring_clk 24.7 ps at SS (15.5 and 19.1 ps at FF); clock slew 53.1 ps at worst, 0 of 8,585 register clock pins over | R20 |
+| Global-route overflow | none | 0, with 25% of the signal layers' tracks held back (15% on M2, M4 and M6) | R20 |
+| Routing | no violation | 0 router violations; routing check and the kit's deck pass | R20 |
+| Slew | 0.32 ns | 45 pins over at SS, 46 at TT, 50 at FF, worst 0.3917 ns at FF, on two nets (open) | R20 |
+| RTL against final netlist | equal | rtl check passes (the final stage renames 240 flattened select flops whose names collided with the RTL's array) | R20 |
+| IR drop | at most 3% | 1.84% (VDD), 2.35% (VSS) | R20 |
+| Power | reported | 44.96 mW on the workload at TT (estimate: typical-only SRAM views) | R20 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 93.3% and 95% | R20 |
 
 Closed: the specification and model, the RTL at full size and frozen, the self-checking bench (9 runs pass,
 coverage and mutants above their bars, in CI), constraints for both modes, the layout stages through GDS and the
 hand-off views (Liberty for each corner in a session of its own, LEF, netlist, SPEF, GDS, SDC), timing in both
 modes at all corners, the clock trees (register clock slew, and register skew within the plan's 30 ps at both
-corners since the balancing step is on), routing with no violation, slew and capacitance at all corners,
-equivalence with the RTL, the scan shift and four-state simulations on the final database (R16), and
-`make signoff` run in one piece (R14, 3 h 32 min, before the balancing). Open: the stage balance, set by the RTL's
-cut of the recurrence stages; and the two bench goals of the specification (written for 8 lanes). The balancing
+corners), routing with no violation, capacitance at all corners, equivalence with the RTL, the scan shift and
+four-state simulations on the final database (R20), and `make signoff` run in one piece (R20, 3 h 17 min).
+Open: slew on two nets of R20 (the ECO stage's repair is now on and has no routed result yet); the stage balance,
+now 128.6 ps, whose lowest stage (state read) is set by the sequencer's phase fan-out into the recurrent rows
+(runs record R18 to R20); and the two bench goals of the specification (written for 8 lanes). The balancing
 step (`cts_balance.tcl`) met 30 ps at the clock-tree stage on R08's tree but not after global route (runs record
-R11); with the far clock pins moved first and R12's placement it held through detailed route (runs record R16).
-A variant that balances on the global routes (`GRT_BALANCE`, off) left ring_clk at 31.3 ps (runs record R16).
+R11); with the far clock pins moved first and R12's placement it held through detailed route (runs records R16
+and R20). A variant that balances on the global routes (`GRT_BALANCE`, off) left ring_clk at 31.3 ps (runs record R16).
 
 Known weaknesses: the global-route stage does not repeat exactly from run to run, so a rebuild need not make the
-routed database that a record describes (runs records R08, R13 and R16). The register skew meets its 30 ps with
-1.3 ps to spare on core_clk at SS (R16), so such a rebuild may miss it. The SRAM enables are not held off while
+routed database that a record describes (runs records R08, R13 and R16). The register skew met its 30 ps with
+1.3 ps to spare on core_clk at SS in R16 and 5.3 ps on ring_clk in R20, so such a rebuild may miss it. The
+sequencer's `phase_next` fans out to every recurrent row select, the input unit's row constants and the gate unit's
+shift registers through a placed buffer tree of about 350 ps; it sets the worst setup path, the read stage's slack
+and R20's two slew nets. The SRAM enables are not held off while
 `scan_en` is high, so the memories are read and written at random during shift. The scan shift check stops on a
 chain whose flop drives cloned copies (their SI shares its net), as on the R04 layout; the frozen design's clone
 stage cloned nothing, so its chains have none. The clock gate `u_gate/u_curve_gate/u_icg` sits 101.8 um from its
@@ -95,8 +101,10 @@ cells in their fences (runs record R12). The ECO stage does not move its own rep
 | `make signoff` | the clean rebuild to GDS and hand-off views, the sign-off command and the project's own scripts |
 | `make views` | hand-off views of the routed block: Liberty per corner, abstract LEF, netlist, SPEF, GDS, SDC |
 
-The test command is `.ci/run`. On commit `905a6ff` it passed on a fresh clone with an empty HOME in 21 min (1,245 s,
-`CI_THREADS=3`, beside a 12-thread `make signoff`); later commits change only this file. On commit `5f09b82` it
+The test command is `.ci/run`. On commit `73bb948` (the re-cut RTL) it passed on a fresh clone with an empty HOME in
+27 min (1,613 s, `CI_THREADS=3`, beside R20's 12-thread detailed route); later commits change only the README, the
+records, the pending list, comments and the ECO stage's default, which CI does not reach. Before the re-cuts: on commit `905a6ff` it passed on a fresh clone with an empty HOME in 21 min (1,245 s,
+`CI_THREADS=3`, beside a 12-thread `make signoff`). On commit `5f09b82` it
 passed in 23 min (1,355 s, `CI_THREADS=3`, beside the second sign-off run of R16). On commit
 `c837c7e` it passed in 29 min (1,757 s, `CI_THREADS=3`, beside R16's 12-thread detailed route). On commit `bede47e` it passed on a fresh clone with an empty HOME in 33 min (1,986 s,
 `CI_THREADS=3`, beside the 10-thread detailed route of another `make signoff`). On commit `e6869b1` it passed on a fresh clone with an empty HOME in 35 min (2,073 s,
