@@ -212,10 +212,11 @@ export ECO_VT_SWAP_HOLD_GUARD ?= 10
 # the repair at global route with SLEW_MARGIN. Off by default: its trial (runs record R07, with
 # ECO_ROUTER_ROUNDS = 1) restarted the whole router, which stopped once on a pin without access point
 # (DRT-1231) in its third iteration and had not finished in the session's time. With 0, the stage is
-# the one that made R06. On since R20, whose routed database left 45 pins over the slew limit at SS
-# (two phase fan-out nets of the input unit, 0.385 ns against 0.32); the stage repairs only when a
-# pin is over the slew or capacitance limit on the extracted wires.
-export ECO_DESIGN_REPAIR ?= 1
+# the one that made R06 and R20. R20's routed database left 45 pins over the slew limit at SS (two phase
+# fan-out nets of the input unit); on it, the repair cleared every slew miss, but the router, restarted
+# over the whole block, stopped on a pin without access point (DRT-1231), and after the stage freed that
+# pin's net (a 31-pin scan_en branch) and routed again it left 176 violations (runs record R18 to R20).
+export ECO_DESIGN_REPAIR ?= 0
 export ECO_SLEW_MARGIN ?= 10
 # Buffer for the nets that repair_design leaves over the limit, put beside their drivers
 export ECO_SLEW_BUFFER ?= BUFx4_ASAP7_75t_L

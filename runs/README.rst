@@ -306,3 +306,12 @@ routed). A dash means the stage was not reached.
      - 0
      - 0 router violations
      - 52.6% at the start, 61.9% final
+   * - R20e: R20's routed database through the ECO stage with its slew repair on (``e719fad``), 12 threads
+     - ``d8f8536``
+     - ECO stage (2 cells and a slew buffer, router restarted, DRT-1231 once)
+     - +54.6 (after the ECO)
+     - 0
+     - +13.9 (SS), +6.9 (FF)
+     - 0
+     - 176 router violations left
+     - 61.9% final

@@ -233,5 +233,14 @@ database was taken from there (``make gds views`` from the ECO stage, then
 left no pin over the limit, with setup +40.1 ps before routing; the
 router, restarted over the whole block, stopped on a pin without access
 point (DRT-1231, the SE pin of ``u_head/g_relu_lane[2].g_pair[0].pick[0]``),
-and the stage took that pin's net off and routed again. That run had not
-finished when this record was written.
+and the stage took that pin's net off (``net4893``, a 31-pin branch of
+``scan_en``) and routed again. The
+second route stalled at 176 violations (140 metal spacing, 21 shorts, 12
+end-of-line keep-out, 2 end-of-line spacing, 1 cut short), several of them
+on the repaired net ``u_input/_06495_``; on the extracted wires no pin was
+over the slew or capacitance limit, setup stayed +54.6 ps at SS and hold
++6.9 ps at FF. A database with router violations is worse than R20's, so
+the commit after ``e719fad`` sets the repair off again, and R20 (at
+``d8f8536``, repair off) stays the build of record. Why the second route
+left violations where the first detailed route of R20 converged to none
+was not found; the ECO route runs the same iterations as that stage.

@@ -23,9 +23,10 @@ ir, power, gatesim, equiv, rtl, crossings, coverage, mutants, sdc, constrained a
 on slew, and goals stay open in `signoff/pending`. Of the project's own checks, the scan shift and four-state
 simulations pass, the targets script meets the SLVT share and the 30 ps register skew at both corners, and the
 recurrence stage balance fails (128.6 ps against 80 ps; 215.5 ps before the re-cuts), listed in `signoff/pending`.
-Commit `e719fad` turns the ECO stage's slew repair on; R20's routed database is being taken through that ECO
-stage and a second sign-off run, which has no result yet. The figures below are R20's unless a row names another
-run; runs record R16 holds the last build of the RTL before the re-cuts (SIGNOFF OPEN, goals only).
+The ECO stage's slew repair (`ECO_DESIGN_REPAIR`) was tried on R20's routed database (commit `e719fad`): it
+cleared every slew miss, but the router, restarted over the whole block, stopped on a pin without access point
+and then left 176 violations, so the repair is off again and R20 stays the build of record (runs record R18 to
+R20). The figures below are R20's unless a row names another run; runs record R16 holds the last build of the RTL before the re-cuts (SIGNOFF OPEN, goals only).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -55,7 +56,7 @@ hand-off views (Liberty for each corner in a session of its own, LEF, netlist, S
 modes at all corners, the clock trees (register clock slew, and register skew within the plan's 30 ps at both
 corners), routing with no violation, capacitance at all corners, equivalence with the RTL, the scan shift and
 four-state simulations on the final database (R20), and `make signoff` run in one piece (R20, 3 h 17 min).
-Open: slew on two nets of R20 (the ECO stage's repair is now on and has no routed result yet); the stage balance,
+Open: slew on two nets of R20 (the ECO stage's repair cleared it but left router violations); the stage balance,
 now 128.6 ps, whose lowest stage (state read) is set by the sequencer's phase fan-out into the recurrent rows
 (runs record R18 to R20); and the two bench goals of the specification (written for 8 lanes). The balancing
 step (`cts_balance.tcl`) met 30 ps at the clock-tree stage on R08's tree but not after global route (runs record
