@@ -189,9 +189,12 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.15 M4 0.15 M6 0.15
 # detailed routes' longer wires (R04: 0.374 ns against 0.32 ns at the scan-enable pins after routing)
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
-# Slew repair passes at the end of global route, with a wider margin for the routed wires. Off by
-# default, so that the committed flow makes R08; runs record R09 turns them on.
-export GRT_SLEW_PASSES ?= 0
+# Slew repair passes at the end of global route, with a wider margin for the routed wires. Three
+# passes did not converge in R09 (each rerouting made about as many misses as it cleared, on 23 to 34
+# pins). One pass from R21 on: R20 ended the stage with 38 pins over on one net (a merge by the setup
+# repair's buffer removal, now off) and one INVx13 net of 52 loads at 283 ps, which routed to 0.322 ns
+# at sign-off. The pass aims at 256 ps; on the R20 global routes four nets lay over that (runs record R21).
+export GRT_SLEW_PASSES ?= 1
 export GRT_FINAL_SLEW_MARGIN ?= 20
 # R05 reached 2 router violations at the 16th iteration (0 to 15) after about 3 hours and made no
 # progress in the four iterations after it (over an hour); the ECO stage takes the rest

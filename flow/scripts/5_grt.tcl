@@ -44,9 +44,13 @@ if {$::env(GRT_BALANCE)} {
 
 estimate_parasitics -global_routing
 report_stage_timing 5_grt_before_repair
+# Setup repair here removes no buffer: in R20 its one buffer removal merged two branches of the input
+# unit's phase fan-out behind one BUFx5 (41 loads at the clock-tree stage, 69 here), which left 38
+# pins over the slew limit after this stage's slew repair and 45 at sign-off (runs record R21)
 if {$::env(SETUP_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-    -max_passes $::env(SETUP_MAX_PASSES) -max_iterations $::env(SETUP_MAX_ITERATIONS) -verbose
+    -max_passes $::env(SETUP_MAX_PASSES) -max_iterations $::env(SETUP_MAX_ITERATIONS) \
+    -skip_buffer_removal -verbose
 }
 if {$::env(HOLD_REPAIR)} {
   repair_hold

@@ -392,9 +392,11 @@ if {$timing_repair || $design_repair} {
       puts [format "ECO: %d cells swapped to SLVT; setup WNS %.1f ps (SS), hold %.1f ps" $swapped $setup_worst $hold_worst]
     }
   }
+  # No buffer removal, as at global route: a removed buffer merges its loads into the net before it
   if {$setup_worst < 0 && $::env(SETUP_REPAIR)} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-      -max_passes $::env(SETUP_MAX_PASSES) -max_iterations $::env(SETUP_MAX_ITERATIONS) -verbose
+      -max_passes $::env(SETUP_MAX_PASSES) -max_iterations $::env(SETUP_MAX_ITERATIONS) \
+      -skip_buffer_removal -verbose
   }
   if {$::env(HOLD_REPAIR) && $hold_worst < 0} {
     repair_hold
