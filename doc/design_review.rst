@@ -34,7 +34,9 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        placement, 122.2 ps after the clock tree; run R06: 130.0 ps on the
        final database; R16: 215.5 ps; after the two re-cuts of runs
        record R18 to R20, R20: 102.2 ps at placement, 128.6 ps on the
-       final database
+       final database; R21 (same RTL): 124.0 ps; a third re-cut, not
+       merged (runs record R21 and R22): 68.6 ps at placement, 120.5 ps
+       on the final database
      - open
    * - R2
      - With back-to-back events, the head's read of jet 7 fell in the same

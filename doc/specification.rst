@@ -531,9 +531,14 @@ The stage boundaries were first set from the slack of the synthesized,
 unplaced netlist, and then moved twice after RTL freeze for the stage-slack
 report of the final database (commits ``71a2ce1`` and ``d8f8536``; runs
 record R18 to R20). The slacks must lie within 80 ps of one another; they
-do not yet. On the R20 final database the spread is 128.6 ps (R16, before
-the moves: 215.5 ps), and the state read stage is the lowest, set by the
-sequencer's phase fan-out (``phase_next``) into the recurrent rows' select.
+do not yet. On the R21 final database the spread is 124.0 ps (R20 128.6
+ps; R16, before the moves, 215.5 ps), and the state read stage is the
+lowest, set by the sequencer's state load enable (an AND of three flops)
+and its buffer chain into the recurrent rows' value selects. A third move
+that registers that enable and takes the candidate's range test into the
+product stage was built once (run R22, runs record R21 and R22) and is not
+part of the frozen RTL: its spread was 120.5 ps, with the write stage
+lowest.
 Up to 8 stages can be added before the recurrence bound is reached.
 
 The head takes a jet's state in cycle ``R + 1``, where ``R`` is the cycle

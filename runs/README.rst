@@ -315,3 +315,30 @@ routed). A dash means the stage was not reached.
      - 0
      - 176 router violations left
      - 61.9% final
+   * - g21: global route stage alone on R20's clock-tree database, ``c4057ae`` then ``db59e03`` (trial, 3 threads)
+     - ``d8f8536``
+     - global route
+     - +16.6 (global route)
+     - 0
+     - +1.0 (FF) at ``c4057ae``, +10.0 (FF) at ``db59e03``
+     - 0
+     - \-
+     - \-
+   * - R21: ``make signoff`` in one piece at ``c4057ae`` (clean clone, 12 threads); sign-off run again at ``e542a23``
+     - ``d8f8536``
+     - GDS, views, the full sign-off run (SIGNOFF OPEN, goals only) and the project's scripts
+     - +51.4 (placed), +44.5 (tree stage), +16.6 (global route), +13.5 (routed); sign-off +13.54
+     - 0
+     - +14.0 (SS), +1.0 (FF) routed; +1.02 (FF) at sign-off
+     - 0
+     - 0 router violations
+     - 52.6% at the start, 61.9% final
+   * - R22: third re-cut, ``make signoff`` steps at ``db59e03`` (branch ``recut4``, clean clone, 12 threads)
+     - ``f0c7650``
+     - GDS, views, the full sign-off run (SIGNOFF FAIL: electrical, slew on 5 pins at SS) and the project's scripts
+     - +74.0 (placed), +38.3 (tree stage), +2.1 (global route), +21.2 (routed); sign-off +20.11
+     - 0
+     - +23.3 (SS), +2.1 (FF) routed; +2.14 (FF) at sign-off
+     - 0
+     - 0 router violations
+     - 68,336 instances placed
