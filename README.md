@@ -112,7 +112,9 @@ cells in their fences (runs record R12). The ECO stage does not move its own rep
 | `make signoff` | the clean rebuild to GDS and hand-off views, the sign-off command and the project's own scripts |
 | `make views` | hand-off views of the routed block: Liberty per corner, abstract LEF, netlist, SPEF, GDS, SDC |
 
-The test command is `.ci/run`. On commit `257386d` it passed on a fresh clone with an empty HOME in 26 min (1,551 s,
+The test command is `.ci/run`. On commit `e542a23` (R21's sign-off commit) it passed on a fresh clone with an empty HOME in
+24 min (1,463 s, `CI_THREADS=3`, beside R22's sign-off run); later commits change only the README and the records.
+On commit `257386d` it passed on a fresh clone with an empty HOME in 26 min (1,551 s,
 `CI_THREADS=3`, beside R20's ECO trial); later commits change only the README, the records, the pending list's
 wording, a comment and the ECO stage's default, which CI does not reach. On commit `73bb948` (the re-cut RTL) it
 passed in 27 min (1,613 s, `CI_THREADS=3`, beside R20's 12-thread detailed route). Before the re-cuts: on commit `905a6ff` it passed on a fresh clone with an empty HOME in 21 min (1,245 s,
