@@ -72,7 +72,7 @@ on the global routes (`GRT_BALANCE`, off) left ring_clk at 31.3 ps (runs record 
 Known weaknesses: the global-route stage does not repeat exactly from run to run, so a rebuild need not make the
 routed database that a record describes (runs records R08, R13 and R16). The register skew met its 30 ps with
 1.3 ps to spare on core_clk at SS in R16, 5.3 ps on ring_clk in R20 and 6.4 ps on ring_clk in R21, so such a rebuild may miss it. R21's hold
-slack at FF is +1.02 ps, on a scan hop (`u_input/in_z_inv_q[40]` to the SI pin of `u_input/selects_q[0][114]`)
+slack at FF is +1.02 ps, on a scan hop (`u_input/in_z_inv_q[40]` to the SI pin of `u_input/selects_q[0][114]`, named `selects_q_flat_0_114` in the final netlist; sign-off hold report)
 that the global route stage's slew pass left on a short wire after buffering the flop's far loads; a hold repair
 after the pass (commit `db59e03`, branch `recut4`) took it to +10.0 ps at global route in a trial, but R21 ran
 without it. R22's slew misses (a scan flop's QN driving a long scan hop, and a bus pipe NAND2x1) show that a weak
