@@ -48,14 +48,6 @@ module btag_gate_unit #(
     narrow_sum = narrow(clamped, shift);
   endfunction
 
-  function automatic logic [7:0] saturate_8(input logic [9:0] value);
-    if (value[9:7] == 3'b000 || value[9:7] == 3'b111) begin
-      saturate_8 = value[7:0];
-    end else begin
-      saturate_8 = value[9] ? 8'h80 : 8'h7f;
-    end
-  endfunction
-
   // Curve magnitude of a 9-bit magnitude (0 to 128)
   // The segment base and the scaled offset never share a bit, so an OR joins them.
   function automatic logic [6:0] curve_magnitude(input logic [8:0] magnitude);
@@ -150,8 +142,10 @@ module btag_gate_unit #(
 
   // Complete the sigmoid of z and r, and form the candidate input from the reset product and the input
   // part. The input part enters the product sum at weight 256, which equals adding it after the shift. The
-  // candidate is registered on 10 bits and saturated to 8 in the tanh stage.
+  // candidate is registered on 10 bits with its in-range flag (bits 9 to 7 all equal), and saturated to 8
+  // bits in the tanh stage by that flag.
   logic [LANES*10-1:0] candidate_wide_next;
+  logic [LANES-1:0]    candidate_fits_next;
   logic [LANES*8-1:0]  z_gate_next;
 
   for (genvar l = 0; l < LANES; l++) begin : g_product
@@ -163,15 +157,18 @@ module btag_gate_unit #(
     assign product = $signed({1'b0, r_gate}) * $signed(v_q[8*l+:8]);
     assign total = 18'(product) + 18'sd128 + $signed({in_a[8*l+7], in_a[8*l+7], in_a[8*l+:8], 8'b0});
     assign candidate_wide_next[10*l+:10] = 10'(total >>> 8);
+    assign candidate_fits_next[l] = candidate_wide_next[10*l+7+:3] == 3'b000 || candidate_wide_next[10*l+7+:3] == 3'b111;
   end
 
   logic [LANES*10-1:0] candidate_wide_q;
+  logic [LANES-1:0]    candidate_fits_q;
   logic [LANES*8-1:0]  z_gate_product_inv_q;
   logic [LANES*8-1:0]  state_product_inv_q;
 
   // Carry z and h inverted here, because the kit's flops have only QN and each copy then takes the previous QN directly
   always_ff @(posedge product_clk) begin
     candidate_wide_q <= candidate_wide_next;
+    candidate_fits_q <= candidate_fits_next;
     z_gate_product_inv_q <= ~z_gate_next;
     state_product_inv_q <= ~state_curve_q;
   end
@@ -187,7 +184,8 @@ module btag_gate_unit #(
     logic [8:0] magnitude;
     logic [8:0] state_9;
     logic [8:0] z_bits;
-    assign candidate = saturate_8(candidate_wide_q[10*l+:10]);
+    // Saturate the wide candidate to 8 bits, with its range test taken from the product stage
+    assign candidate = candidate_fits_q[l] ? candidate_wide_q[10*l+:8] : (candidate_wide_q[10*l+9] ? 8'h80 : 8'h7f);
     assign magnitude = {2'b00, curve_magnitude(magnitude_9(candidate))};
     assign state_9 = ~{state_product_inv_q[8*l+7], state_product_inv_q[8*l+:8]};
     assign tanh_next[8*l+:8] = candidate[7] ? 8'(-magnitude) : magnitude[7:0];

@@ -185,8 +185,21 @@ module btag_seq #(
   assign state_rd_en = stage_valid[0] && stage_phase[0] == '0 && !stage_first_rank[0] && !rst;
   assign state_rd_addr = {2'b00, stage_parity[0], stage_jet[0]};
 
-  // Load the state register at T + 1, zero at rank 0
-  assign state_load = stage_valid[1] && stage_phase[1] == '0;
+  // Load the state register at T + 1, zero at rank 0. The load enable is registered from the stage-0
+  // decode, so that it is stage_valid[1] && stage_phase[1] == 0 one cycle on, straight from a flop: as
+  // an AND of three flops it led the worst path of the state read stage into the recurrent rows' value
+  // registers (stage-slack report of R20, read stage 54.6 ps).
+  logic state_load_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_load_q <= 1'b0;
+    end else begin
+      state_load_q <= stage_valid[0] && stage_phase[0] == '0;
+    end
+  end
+
+  assign state_load = state_load_q;
   assign state_zero = stage_first_rank[1];
   assign recur_phase = stage_phase[1];
   assign input_sum_en = stage_valid[1];
