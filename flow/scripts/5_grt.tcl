@@ -80,6 +80,23 @@ for {set pass 1} {$pass <= $::env(GRT_SLEW_PASSES)} {incr pass} {
 estimate_parasitics -global_routing
 puts "Slew after global route repair: [sta::max_slew_violation_count] pins over the limit"
 
+# Repair hold again if the slew passes took any path under the hold margin. On R20's clock-tree
+# database (trial at 3 threads, runs record R21) a pass buffered the far loads of a scan flop's output
+# and left its scan hop to the next flop at +1.0 ps at the fast corner, against +10.0 ps before it.
+if {$::env(HOLD_REPAIR) && $::env(GRT_SLEW_PASSES) > 0} {
+  set hold_worst [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+  puts [format "Hold after the slew passes: %.1f ps" $hold_worst]
+  if {$hold_worst < $::env(HOLD_MARGIN)} {
+    repair_hold
+    global_route -start_incremental
+    fence_stage_buffers
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion_hold.rpt
+    estimate_parasitics -global_routing
+    puts "Slew after the hold repair: [sta::max_slew_violation_count] pins over the limit"
+  }
+}
+
 # Antennas, where the kit's rules give any
 set antenna_violations [check_antennas -report_file $report_dir/5_grt_antennas.rpt]
 puts "Antenna check after global route: $antenna_violations nets"
