@@ -19,10 +19,10 @@ the main sizes and margins.
 RTL freeze. The RTL was frozen at commit ``6837891`` (the weight select
 registers), with ``LANES = 4`` and the outline under Floorplan. From then
 on an RTL change needs a reason from a report, a review finding or a
-failing test, and its commit message gives that reason. Two such changes
-followed, both for the stage-slack report (see Pipeline stages): the
-re-cuts of the recurrence stages at commits ``71a2ce1`` and ``d8f8536``.
-The RTL is frozen at ``d8f8536``.
+failing test, and its commit message gives that reason. Three such changes
+followed, all for the stage-slack report (see Pipeline stages): the
+re-cuts of the recurrence stages at commits ``71a2ce1``, ``d8f8536`` and
+``f0c7650``. The RTL is frozen at ``f0c7650``.
 
 Normal operation
 ================
@@ -496,10 +496,11 @@ Each row names the registers that load at the end of the cycle.
      - product
      - sigmoid of z and r completed (128 minus or plus the magnitude);
        reset product, add ``a``, round
-     - candidate ``c`` on 10 bits, before ``sat8``; z
+     - candidate ``c`` on 10 bits, before ``sat8``, and its in-range
+       flag (bits 9 to 7 all equal); z
    * - ``T + 5``
      - tanh
-     - ``sat8`` of ``c``, ``T(c)``, 9-bit difference ``h - n``; z recoded
+     - ``sat8`` of ``c`` by its flag, ``T(c)``, 9-bit difference ``h - n``; z recoded
        into five radix-4 digits
      - ``n``, ``d``, digits of z
    * - ``T + 6``
