@@ -210,6 +210,11 @@ export ECO_VT_SWAP_ROUNDS ?= 5
 # Hold slack (ps, any corner) below which a cell with a setup miss is not swapped to SLVT, so that the
 # swap leaves no hold miss for a repair that needs routing (runs record R13)
 export ECO_VT_SWAP_HOLD_GUARD ?= 10
+# Stage balance in the ECO stage: cells on the paths into any recurrence stage end pin more than this
+# (ps) below the best stage go to SLVT, for the specification's 80 ps rule with room for the final
+# extraction. 0 turns the pass off.
+export ECO_STAGE_SPREAD ?= 70
+export ECO_STAGE_ROUNDS ?= 6
 # Slew and capacitance repair on the routed wires (repair_design on the extracted parasitics, then a
 # buffer beside each driver still over the limit): R06 left 173 pins over the slew limit at SS after
 # the repair at global route with SLEW_MARGIN. Off by default: its trial (runs record R07, with
@@ -257,7 +262,7 @@ $(FLOW_BUILD)/5_grt.odb: $(FLOW_SCRIPT_DIR)/5_grt.tcl $(FLOW_SCRIPT_DIR)/cts_bal
 $(FLOW_BUILD)/5_drt.odb: $(FLOW_SCRIPT_DIR)/5_drt.tcl $(FLOW_BUILD)/5_grt.odb
 	$(call flow_timed_stage,5_drt,5_drt.tcl)
 
-$(FLOW_BUILD)/6_eco.odb: $(FLOW_SCRIPT_DIR)/6_eco.tcl $(FLOW_BUILD)/5_drt.odb
+$(FLOW_BUILD)/6_eco.odb: $(FLOW_SCRIPT_DIR)/6_eco.tcl $(FLOW_SCRIPT_DIR)/eco_swaps.tcl $(FLOW_SCRIPT_DIR)/stages.tcl $(FLOW_BUILD)/5_drt.odb
 	$(call flow_timed_stage,6_eco,6_eco.tcl)
 
 $(FLOW_BUILD)/6_fill.odb: $(FLOW_SCRIPT_DIR)/6_fill.tcl $(FLOW_BUILD)/6_eco.odb

@@ -2,6 +2,8 @@
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/stage_timing.tcl
+source $::env(FLOW_SCRIPTS)/stages.tcl
+source $::env(FLOW_SCRIPTS)/eco_swaps.tcl
 set ::clock_tree_built 1
 load_stage $::env(BUILD_DIR)/5_drt.odb
 
@@ -178,22 +180,6 @@ proc route_again {name} {
   fail "$name: detailed route stopped three times"
 }
 
-# Pins over their slew limit at any corner, from the checker's report
-proc slew_violating_pins {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    } elseif {[regexp {VIOLATED} $line]} {
-      fail "unparsed slew report line: $line"
-    }
-  }
-  return [lsort -unique $pins]
-}
-
 # Slew misses that repair_design leaves: on the R06 routed database these were weak drivers (SDFHx1
 # QN, NAND2x1) 30 to 50 um from their loads, which its own wire estimate passed while the extracted
 # wires did not. Each such net gets a buffer beside its driver, which then drives the long wire.
@@ -326,6 +312,26 @@ if {!$design_repair && $setup_worst < 0 && $::env(ECO_VT_SWAP_ROUNDS) > 0} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::build_dir/5_drt.spef
   }
+}
+# Slew misses and the stage balance, by Vt swaps that change no wire. With a design repair to come,
+# the slew misses are left to it.
+set eco_swaps 0
+if {!$design_repair && $slew_count > 0} {
+  set count [vt_swap_slew]
+  incr eco_swaps $count
+  read_routed_parasitics
+  puts "ECO: $count slew drivers swapped to SLVT; [sta::max_slew_violation_count] slew violations left"
+}
+if {$::env(ECO_STAGE_SPREAD) > 0} {
+  set count [vt_swap_stage_balance $::env(ECO_STAGE_ROUNDS)]
+  incr eco_swaps $count
+  puts "ECO: $count cells swapped to SLVT for the stage balance"
+}
+if {$eco_swaps > 0} {
+  read_routed_parasitics
+  set setup_worst [sta::worst_slack -corner slow -max]
+  set hold_worst [hold_worst_slack]
+  puts [format "ECO after the swaps: setup WNS %.1f ps (SS), hold %.1f ps" $setup_worst $hold_worst]
 }
 # Only real misses are repaired here: hold buffers for the flow's margin alone would each need routing
 set timing_repair [expr {$setup_worst < 0 || $hold_worst < 0}]

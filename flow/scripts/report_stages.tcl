@@ -12,41 +12,9 @@ if {$::clock_tree_built} {
 }
 read_parasitics_of $::env(STAGE_DB)
 
-# Name each recurrence stage by the registers or macro pins that end it. The state read stage ends at
-# the state and pair registers and at the selected pair values of every row, which carry the state.
-# Names match both the hierarchical (u_gate/x) and the flat (u_gate.x) netlist.
-set stages {
-  read    {u_recur[./](state_q|pair_sum_q|pair_diff_q|g_lane\\?\[[0-9]+\\?\][./]g_row\\?\[[0-9]+\\?\][./]values_q)\\?\[}
-  sum     {u_recur[./](sum_[zrv]_inv_q|lane_state_inv_q)\\?\[}
-  curve   {u_gate[./](z_half_q|r_half_q|v_q|state_curve_q)\\?\[}
-  product {u_gate[./](candidate_wide_q|z_gate_product_inv_q|state_product_inv_q)\\?\[}
-  tanh    {u_gate[./](tanh_q|difference_q|z_digits_q|state_update_q)\\?\[}
-  write   {u_state_(lo|hi)$}
-}
-
 # Collect the end pins of each stage
-set block [ord::get_db_block]
-array set end_pins {}
-foreach {stage pattern} $stages {
-  set end_pins($stage) {}
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  foreach {stage pattern} $stages {
-    if {![regexp $pattern $name]} {
-      continue
-    }
-    if {$stage eq "write"} {
-      foreach iterm [$inst getITerms] {
-        if {[string match wdata_in* [[$iterm getMTerm] getName]]} {
-          lappend end_pins($stage) "$name/[[$iterm getMTerm] getName]"
-        }
-      }
-    } else {
-      lappend end_pins($stage) "$name/D"
-    }
-  }
-}
+source $::env(FLOW_SCRIPTS)/stages.tcl
+set end_pins [recurrence_stage_pins]
 
 # Take the worst setup slack at the slow corner over each stage's end pins
 set report [open $::report_dir/stage_slack.rpt w]
@@ -54,15 +22,15 @@ set line [format "%-8s %8s %10s  %s" stage endpoints "slack ps" "worst endpoint"
 puts $line
 puts $report $line
 set worst_list {}
-foreach {stage pattern} $stages {
-  set count [llength $end_pins($stage)]
+foreach {stage pattern} $::recurrence_stages {
+  set count [llength [dict get $end_pins $stage]]
   if {$count == 0} {
     close $report
     fail "stage $stage: no endpoint matches $pattern"
   }
   set worst 1e30
   set worst_pin ""
-  foreach name $end_pins($stage) {
+  foreach name [dict get $end_pins $stage] {
     set pin [get_pins $name]
     if {$pin eq ""} {
       close $report
