@@ -34,10 +34,11 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        placement, 122.2 ps after the clock tree; run R06: 130.0 ps on the
        final database; R16: 215.5 ps; after the two re-cuts of runs
        record R18 to R20, R20: 102.2 ps at placement, 128.6 ps on the
-       final database; R21 (same RTL): 124.0 ps; a third re-cut, not
-       merged (runs record R21 and R22): 68.6 ps at placement, 120.5 ps
-       on the final database
-     - open
+       final database; R21 (same RTL): 124.0 ps; a third re-cut (runs
+       record R21 and R22): 68.6 ps at placement, 120.5 ps on the final
+       database; with the ECO stage's Vt swaps for the balance (runs
+       record R23 and R24), R23: 62.9 ps on the final database
+     - closed (R23)
    * - R2
      - With back-to-back events, the head's read of jet 7 fell in the same
        cycle as the next event's first state read, and one cycle of

@@ -529,17 +529,19 @@ static crossing, one cycle later than it reached the sums before, which
 the guard of 32 cycles covers.
 
 The stage boundaries were first set from the slack of the synthesized,
-unplaced netlist, and then moved twice after RTL freeze for the stage-slack
-report of the final database (commits ``71a2ce1`` and ``d8f8536``; runs
-record R18 to R20). The slacks must lie within 80 ps of one another; they
-do not yet. On the R21 final database the spread is 124.0 ps (R20 128.6
-ps; R16, before the moves, 215.5 ps), and the state read stage is the
-lowest, set by the sequencer's state load enable (an AND of three flops)
-and its buffer chain into the recurrent rows' value selects. A third move
-that registers that enable and takes the candidate's range test into the
-product stage was built once (run R22, runs record R21 and R22) and is not
-part of the frozen RTL: its spread was 120.5 ps, with the write stage
-lowest.
+unplaced netlist, and then moved three times after RTL freeze for the
+stage-slack report (commits ``71a2ce1``, ``d8f8536`` and ``f0c7650``; runs
+records R18 to R20, R21 and R22). The third move registers the sequencer's
+state load enable and takes the candidate's range test into the product
+stage. The slacks must lie within 80 ps of one another at the slow corner.
+A cut in the RTL cannot hold them there alone, because the clock trees and
+the repairs after placement move a stage by 30 to 90 ps (R22's write stage
+went from 143.2 ps at placement to 55.9 ps at sign-off, behind a hold
+buffer before the state memory). The ECO stage therefore swaps the cells
+on the worst paths into any stage end more than 70 ps below the best stage
+to SLVT, which changes no wire. On the R23 final database the spread is
+62.9 ps (read 116.9, sum 176.4, curve 114.0, product 154.7, tanh 128.3,
+write 113.4 ps).
 Up to 8 stages can be added before the recurrence bound is reached.
 
 The head takes a jet's state in cycle ``R + 1``, where ``R`` is the cycle

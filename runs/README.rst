@@ -342,3 +342,21 @@ routed). A dash means the stage was not reached.
      - 0
      - 0 router violations
      - 68,336 instances placed
+   * - t21, t22: ECO stage alone on copies of R21's and R22's routed databases, ``ab9b6fe`` (trials, 3 and 4 threads)
+     - ``d8f8536``, ``f0c7650``
+     - ECO stage
+     - +13.5 (R21), +21.2 (R22), unchanged by the swaps
+     - 0
+     - +1.0 and +2.1 (FF), unchanged
+     - 0
+     - 0 router violations
+     - stage spread 124.0 to 53.9 ps (R21, 590 cells to SLVT), 120.5 to 62.9 ps (R22, 110 cells); R22's 5 slew pins to 0 (2 drivers)
+   * - R23: R22's routed database, ECO stage onwards at ``ab9b6fe``, sign-off run at ``e6c12d2`` (12 threads, 3,070 s)
+     - ``f0c7650``
+     - GDS, views, the full sign-off run (SIGNOFF OPEN, goals only) and the project's scripts (all pass)
+     - +21.2 (routed, after the ECO stage); sign-off +20.11 (output port), +48.6 register to register
+     - 0
+     - +21.3 (SS), +2.14 (FF) at sign-off
+     - 0
+     - 0 router violations
+     - 68,336 instances placed, 72,454 cells final, 62.1%; stage spread 62.9 ps

@@ -1,16 +1,16 @@
 name,figure,value
 sora_btag,bench_event_latency_cycles,803
 sora_btag,bench_steps_per_200_cycles,48
-sora_btag,cell_area_um2,9725.46
+sora_btag,cell_area_um2,9765.96
 sora_btag,core_area_um2,17758.6
 sora_btag,die_area_um2,19154.6
 sora_btag,excepted_endpoints,7076
 sora_btag,exceptions,19
-sora_btag,hold_slack_ns,0.001015
+sora_btag,hold_slack_ns,0.002138
 sora_btag,max_delays_ns,11
 sora_btag,period_ns,1
-sora_btag,power_mw,44.9555
-sora_btag,setup_slack_ns,0.013542
-sora_btag,synth_cells,64563
-sora_btag,timed_endpoints,36122
-sora_btag,wire_length_um,440632
+sora_btag,power_mw,45.199
+sora_btag,setup_slack_ns,0.020109
+sora_btag,synth_cells,64512
+sora_btag,timed_endpoints,36126
+sora_btag,wire_length_um,450094

@@ -1,0 +1,134 @@
+R23 and R24: stage balance and slew by Vt swaps in the ECO stage
+================================================================
+
+R21 and R22 missed the stage balance on their final databases (124.0 and
+120.5 ps against 80 ps), and R22 also left 5 pins over the slew limit at
+SS. The re-cuts moved the stage slacks at placement as planned (R22: 68.6
+ps spread at placement), but the stages moved again by 30 to 90 ps between
+placement and sign-off of one netlist. R22's write stage went from 143.2
+ps at placement to 55.9 ps on its final database. Its worst path, read
+with a short probe on the final database (not committed), ends in a hold
+buffer that the global route stage put before the state memory's data pin:
+
+.. code-block:: text
+
+     1    7.5  146.6  139.5 1137.6 ^ u_state_mem/hold5540/Y (HB4xp67_ASAP7_75t_L)
+                110.0    1.9 1139.5 ^ u_state_mem/u_state_hi/wdata_in[43] (fakeregfile_64x64)
+                              55.9   slack (MET)
+
+R21's lowest stage (read, 60.0 ps) started at the sequencer's state load
+enable and its three-buffer chain, which the third re-cut registers. Which
+stage ends lowest thus depends on the clock trees and the repairs of each
+run, and no cut in the RTL holds all six within 80 ps to the end.
+
+Change
+------
+
+Commit ``ab9b6fe`` (branch ``balance``: ``main`` with the third re-cut of
+branch ``recut4`` merged) adds two passes to the ECO stage, both by Vt
+swap, which changes no wire:
+
+- Stage balance: every recurrence stage end pin more than
+  ``ECO_STAGE_SPREAD`` (70 ps) below the best stage has its worst paths
+  (up to 8 each) read, and each LVT cell that drives a point on them goes
+  to its SLVT twin of the same width, unless its output has less than 10
+  ps of hold slack (the setup swap's guard). A round that leaves a hold
+  miss is taken back. The stage end pins are defined once
+  (``stages.tcl``), for this pass and the stage-slack report.
+- Slew: the driver of each net over the slew limit goes to its SLVT twin,
+  unless that leaves its output under zero hold slack.
+
+The parasitics of the routed stage are read again after the swaps. Without
+that, the timer's worst setup slack after two swaps on R22's routed
+database read -361.2 ps while every reported path met (+21.2 ps once read
+again), which would have started the setup repair and a reroute.
+
+Trials on the routed databases
+------------------------------
+
+The ECO stage alone on a copy of each run's ``5_drt.odb`` (4 and 3
+threads), slacks at SS on the routed stage's extraction:
+
+.. list-table:: ECO stage trials
+   :header-rows: 1
+
+   * - Database
+     - Before (read, sum, curve, product, tanh, write)
+     - Swapped
+     - After
+   * - R22
+     - 116.9, 176.4, 114.0, 154.7, 128.3, 55.9; spread 120.5 ps; 5 slew pins at SS
+     - 2 slew drivers, 110 cells (11 end pins of the write stage)
+     - write 113.4; spread 62.9 ps; 0 slew pins; setup +21.2, hold +2.1 ps (FF), both unchanged
+   * - R21
+     - 60.0, 184.1, 144.9, 172.7, 99.8, 107.3; spread 124.0 ps
+     - 590 cells (256 end pins of read and tanh)
+     - 131.1, 184.1, 144.9, 174.0, 177.0, 130.2; spread 53.9 ps; setup +13.5, hold +1.0 ps (FF), both unchanged
+
+The stage-slack report on the R21 trial's database (with the routed
+extraction) passed at 53.9 ps, and on R21's final database it failed at
+124.0 ps, exit status 2, as before the change.
+
+R23: sign-off of R22's routed database with the new ECO stage
+-------------------------------------------------------------
+
+R22's build folder (the stage scripts through detailed route are the same
+at ``db59e03`` and ``ab9b6fe``) ran ``make gds views`` and ``make
+signoff-run`` at 12 threads, from the ECO stage on: 3,070 s in all (ECO
+stage 379 s, fill 57 s, final 198 s). The pending list's stage-balance row
+was removed first (``e6c12d2``, a change to that list alone). The ECO
+stage's log:
+
+.. code-block:: text
+
+   Routed wires: 5 slew and 0 capacitance violations
+   ECO: 2 slew drivers swapped to SLVT; 0 slew violations left
+   Stage balance round 1: 11 end pins under the target, 110 cells to SLVT, 0 kept LVT for hold; hold 2.1 ps
+   Stage balance after the ECO: read 116.9, sum 176.4, curve 114.0, product 154.7, tanh 128.3, write 113.4 ps; spread 62.9 ps
+   ECO after the swaps: setup WNS 21.2 ps (SS), hold 2.1 ps
+
+The sign-off command's verdict is SIGNOFF OPEN: 26 checks pass (slew
+included, worst 0.3149 ns at SS on a scan input of the ring), and only the
+two bench goals stay open (``runs/r23_signoff.txt``). The project's scripts
+all pass: the scan shift through the eight chains (8,586 flops), the
+four-state simulation, the stage-slack report at 62.9 ps
+(``runs/r23_stage_slack.rpt``) and the targets (``runs/r23_targets.rpt``).
+
+.. list-table:: R22 and R23 at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - R22
+     - R23
+   * - Verdict
+     - SIGNOFF FAIL (electrical)
+     - SIGNOFF OPEN (goals only)
+   * - Slew pins over 0.32 ns at SS
+     - 5
+     - 0
+   * - Stage spread (ps)
+     - 120.5
+     - 62.9
+   * - Setup at SS, ``func`` (ps)
+     - +20.11
+     - +20.11
+   * - Hold at FF (ps)
+     - +2.14
+     - +2.14
+   * - SLVT share
+     - 18.6% of 72,454 cells
+     - 18.8% of 72,454 cells
+   * - Power on the workload at TT (mW)
+     - 45.20
+     - 45.20
+
+Not checked, and weaknesses: the pass reads at most eight paths for each
+low end pin and swaps every LVT cell on them at once, so it swaps more
+than the 80 ps rule needs (R21's trial took tanh from 99.8 to 177.0 ps).
+The write stage still ends in the hold buffer before the state memory; the
+swap made the path faster around it. The hold guard reads each cell's own
+hold slack before a round, so the swaps of one round can add up on one
+short path; the round's hold check after them would take the round back,
+which neither run needed. The stage balance now rests on the ECO stage, so
+a rebuild that lands a stage lower than SLVT cells can recover would miss
+it again.
