@@ -37,8 +37,9 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        final database; R21 (same RTL): 124.0 ps; a third re-cut (runs
        record R21 and R22): 68.6 ps at placement, 120.5 ps on the final
        database; with the ECO stage's Vt swaps for the balance (runs
-       record R23 and R24), R23: 62.9 ps on the final database
-     - closed (R23)
+       record R23 and R24), R23: 62.9 ps and R24 (``make signoff`` in
+       one piece): 69.6 ps on the final database
+     - closed (R24)
    * - R2
      - With back-to-back events, the head's read of jet 7 fell in the same
        cycle as the next event's first state read, and one cycle of

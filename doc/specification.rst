@@ -539,9 +539,9 @@ the repairs after placement move a stage by 30 to 90 ps (R22's write stage
 went from 143.2 ps at placement to 55.9 ps at sign-off, behind a hold
 buffer before the state memory). The ECO stage therefore swaps the cells
 on the worst paths into any stage end more than 70 ps below the best stage
-to SLVT, which changes no wire. On the R23 final database the spread is
-62.9 ps (read 116.9, sum 176.4, curve 114.0, product 154.7, tanh 128.3,
-write 113.4 ps).
+to SLVT, which changes no wire. On the R24 final database the spread is
+69.6 ps (read 114.9, sum 177.8, curve 110.9, product 155.7, tanh 130.5,
+write 108.1 ps).
 Up to 8 stages can be added before the recurrence bound is reached.
 
 The head takes a jet's state in cycle ``R + 1``, where ``R`` is the cycle

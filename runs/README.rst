@@ -360,3 +360,12 @@ routed). A dash means the stage was not reached.
      - 0
      - 0 router violations
      - 68,336 instances placed, 72,454 cells final, 62.1%; stage spread 62.9 ps
+   * - R24: ``make signoff`` in one piece at ``ab9b6fe`` (clean clone, 12 threads, 9,631 s, exit status 0)
+     - ``f0c7650``
+     - GDS, views, the full sign-off run (SIGNOFF OPEN, goals only) and the project's scripts (all pass)
+     - +16.0 (routed, after the ECO stage); sign-off +17.41 (output port), +49.5 register to register
+     - 0
+     - +22.6 (SS), +1.45 (FF) at sign-off
+     - 0
+     - 0 router violations
+     - 68,336 instances placed, 72,454 cells final, 62.1%; stage spread 69.6 ps

@@ -132,3 +132,33 @@ short path; the round's hold check after them would take the round back,
 which neither run needed. The stage balance now rests on the ECO stage, so
 a rebuild that lands a stage lower than SLVT cells can recover would miss
 it again.
+
+R24: make signoff in one piece
+------------------------------
+
+``make signoff`` from a clean clone of ``ab9b6fe``, 12 threads, empty
+HOME: 9,631 s (2 h 41 min), exit status 0, peak memory 25.3 GB. The
+stage reports of placement, cloning, the clock-tree stage and global
+route match R22's figure for figure, but the global route guides differ
+in a few segments, so detailed route (3,317 s, 0 violations) made a
+routed database of its own. Its ECO stage:
+
+.. code-block:: text
+
+   Routed wires: 4 slew and 0 capacitance violations
+   ECO: 1 slew drivers swapped to SLVT; 0 slew violations left
+   Stage balance round 1: 11 end pins under the target, 85 cells to SLVT, 0 kept LVT for hold; hold 1.4 ps
+   Stage balance after the ECO: read 114.9, sum 177.8, curve 110.9, product 155.7, tanh 130.5, write 108.1 ps; spread 69.6 ps
+   ECO after the swaps: setup WNS 16.0 ps (SS), hold 1.4 ps
+
+Sign-off: SIGNOFF OPEN, 26 checks pass, goals only
+(``runs/r24_signoff.txt``). The project's scripts all pass: scan shift
+(8 chains, 8,586 flops), four-state, stage slack at 69.6 ps
+(``runs/r24_stage_slack.rpt``) and the targets (``runs/r24_targets.rpt``:
+SLVT 18.7% of 72,454 cells, register skew 24.2 and 27.4 ps at SS). Setup
++17.41 ps at SS (an output port; +49.5 ps register to register), hold
++1.45 ps at FF (``u_trk_in/cap_word[26]`` to a track buffer SRAM's
+``wd_in[26]``), worst slew 0.3191 ns at SS, IR drop 2.36%, power 45.20 mW.
+The sign-off run at ``ab9b6fe`` still had the stage-balance row in the
+pending list; the command's verdict names only the goals as open, and the
+row was removed at ``e6c12d2``.
