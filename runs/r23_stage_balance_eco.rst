@@ -125,8 +125,9 @@ four-state simulation, the stage-slack report at 62.9 ps
 Not checked, and weaknesses: the pass reads at most eight paths for each
 low end pin and swaps every LVT cell on them at once, so it swaps more
 than the 80 ps rule needs (R21's trial took tanh from 99.8 to 177.0 ps).
-The write stage still ends in the hold buffer before the state memory; the
-swap made the path faster around it. The hold guard reads each cell's own
+The write stage still ends in the hold buffer before the state memory: on
+R24's final database a probe (not committed) showed ``hold5540``, swapped
+to ``HB4xp67_ASAP7_75t_SL``, at 116.2 ps of the path to ``wdata_in[43]``. The hold guard reads each cell's own
 hold slack before a round, so the swaps of one round can add up on one
 short path; the round's hold check after them would take the round back,
 which neither run needed. The stage balance now rests on the ECO stage, so

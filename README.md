@@ -64,8 +64,9 @@ routed database that a record describes (runs records R08, R13 and R16). R24's s
 the global route stage at the same thread count, but its global routes differed in a few segments, and its stage
 slacks at sign-off differed from R23's by up to 5.3 ps. The stage balance now rests on the ECO stage's Vt swaps: a rebuild
 that lands a stage lower than SLVT cells can recover would miss it again, and the pass swaps every LVT cell on up to
-eight paths for each low end pin, more than the rule needs. The write stage still ends in a hold buffer
-(HB4xp67) before the state memory's data pin. The register skew met its 30 ps with 2.6 ps to spare on ring_clk at
+eight paths for each low end pin, more than the rule needs. The write stage still ends in a hold buffer before
+the state memory's data pin (R24: `u_state_mem/hold5540`, an HB4xp67 that the pass swapped to SLVT, 116.2 ps of
+the path; a probe on the final database). The register skew met its 30 ps with 2.6 ps to spare on ring_clk at
 SS in R23 and R24 (1.3 ps on core_clk in R16), so a rebuild may miss it. R24's hold slack at FF is +1.45 ps (from
 `u_trk_in/cap_word[26]` to the track buffer SRAM's `wd_in[26]`; R23 +2.14 ps, `u_seq/stage_valid[6]` to
 `u_state_hi/wen_in`; sign-off hold reports), and its worst slew at SS is 0.3191 ns against 0.32 ns. R22's slew misses (a scan flop's QN driving a long scan hop, and a bus pipe
