@@ -130,7 +130,7 @@ R24's final database a probe (not committed) showed ``hold5540``, swapped
 to ``HB4xp67_ASAP7_75t_SL``, at 116.2 ps of the path to ``wdata_in[43]``. The hold guard reads each cell's own
 hold slack before a round, so the swaps of one round can add up on one
 short path; the round's hold check after them would take the round back,
-which neither run needed. The stage balance now rests on the ECO stage, so
+which no run so far needed. The stage balance now rests on the ECO stage, so
 a rebuild that lands a stage lower than SLVT cells can recover would miss
 it again.
 
