@@ -160,6 +160,11 @@ SLVT 18.7% of 72,454 cells, register skew 24.2 and 27.4 ps at SS). Setup
 +17.41 ps at SS (an output port; +49.5 ps register to register), hold
 +1.45 ps at FF (``u_trk_in/cap_word[26]`` to a track buffer SRAM's
 ``wd_in[26]``), worst slew 0.3191 ns at SS, IR drop 2.36%, power 45.20 mW.
+The cloning stage cloned nothing (``runs/r24_clone.rpt``: 141 registers
+match its patterns; the phase selects of the recurrent and input units,
+with 32 to 128 sinks, have 165 to 475 ps of setup slack at placement, above
+its 100 ps threshold, and the state register bits and stage enables now
+drive 2 or 3 sinks each, below its 8; setup WNS 73.9 ps before and after).
 The sign-off run at ``ab9b6fe`` still had the stage-balance row in the
 pending list; the command's verdict names only the goals as open, and the
 row was removed at ``e6c12d2``.
