@@ -140,7 +140,10 @@ R24: make signoff in one piece
 ``make signoff`` from a clean clone of ``ab9b6fe``, 12 threads, empty
 HOME: 9,631 s (2 h 41 min), exit status 0, peak memory 25.3 GB. The
 stage reports of placement, cloning, the clock-tree stage and global
-route match R22's figure for figure, but the global route guides differ
+route match R22's figure for figure (stage slack at placement: read
+189.0, sum 211.8, curve 150.1, product 185.8, tanh 157.1, write 143.2 ps,
+spread 68.6 ps, ``runs/r24_place_stage_slack.rpt``; setup WNS +74.0 ps, TNS
+0, 57.6% of the core), but the global route guides differ
 in a few segments, so detailed route (3,317 s, 0 violations) made a
 routed database of its own. Its ECO stage:
 
