@@ -107,7 +107,9 @@ repair cells into the fences.
 | `make signoff` | the clean rebuild to GDS and hand-off views, the sign-off command and the project's own scripts |
 | `make views` | hand-off views of the routed block: Liberty per corner, abstract LEF, netlist, SPEF, GDS, SDC |
 
-The test command is `.ci/run`. On commit `b81c505` (R24's records) it passed on a fresh clone with an empty HOME in
+The test command is `.ci/run`. On commit `3168f44` (R24's clone report) it passed on a fresh clone with an empty
+HOME in 22 min (1,293 s, `CI_THREADS=3`, beside a 12-thread `make signoff`); later commits change only the README
+and the records. On commit `b81c505` (R24's records) it passed on a fresh clone with an empty HOME in
 24 min (1,467 s, `CI_THREADS=3`, alone on the machine); later commits change only the README and a record. On commit `ab9b6fe` (R24's commit: the frozen RTL at `f0c7650` and the new ECO stage) it
 passed on a fresh clone with an empty HOME in 25 min (1,516 s, `CI_THREADS=3`, beside R23 and R24); later commits
 change only the pending list, the README, the documents and the records. On commit `e542a23` (R21's sign-off commit) it passed on a fresh clone with an empty HOME in
