@@ -369,3 +369,12 @@ routed). A dash means the stage was not reached.
      - 0
      - 0 router violations
      - 68,336 instances placed, 72,454 cells final, 62.1%; stage spread 69.6 ps
+   * - R25: R24 again, ``make signoff`` in one piece at ``3168f44`` (clean clone, 12 threads, 8,152 s, exit status 0)
+     - ``f0c7650``
+     - as R24: GDS, views, the full sign-off run (SIGNOFF OPEN, goals only) and the project's scripts (all pass)
+     - as R24, figure for figure (same netlist and global routes)
+     - 0
+     - +22.6 (SS), +1.45 (FF) at sign-off
+     - 0
+     - 0 router violations
+     - as R24

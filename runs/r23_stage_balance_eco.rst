@@ -171,3 +171,36 @@ drive 2 or 3 sinks each, below its 8; setup WNS 73.9 ps before and after).
 The sign-off run at ``ab9b6fe`` still had the stage-balance row in the
 pending list; the command's verdict names only the goals as open, and the
 row was removed at ``e6c12d2``.
+
+R25: R24 again, to see whether it repeats
+-----------------------------------------
+
+``make signoff`` from a clean clone of ``3168f44``, 12 threads, empty
+HOME. Since ``ab9b6fe`` the build's inputs have changed only in the
+pending list (the stage-balance row was removed); the other changes are
+documents and records. Result: 8,152 s (2 h 16 min), exit status 0, and
+peak memory 24.6 GB. CI ran beside it for its first 21 minutes; R24 shared
+the machine with R23 for its first 51 minutes.
+
+R25 repeated R24 exactly. Its final netlist and global route guides are
+byte-for-byte those of R24. Its final DEF differs only in the order of
+members in two group lists, and its SPEF only in the date line. The whole
+``make signoff`` log matches R24's once paths and run times are set
+aside. That covers every stage report, the ECO stage's swaps (1 slew
+driver, 85 cells for the stage balance, spread 69.6 ps), the sign-off
+verdict and the figures of the project's scripts:
+
+.. code-block:: text
+
+   figures: bench_event_latency_cycles=803 bench_steps_per_200_cycles=48 synth_cells=64512 die_area_um2=19155 ...
+            power_mw=45.199 period_ns=1 setup_slack_ns=0.017413 hold_slack_ns=0.001449 ...
+   SIGNOFF OPEN sora_btag (not signed off): 26 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SCAN SHIFT PASS: 8 chains, 8586 flops, 1341 cycles
+   FOUR STATE PASS: no unknown on the control outputs over 6578 cycles after reset
+
+Its ``runs/signoff.csv`` is identical to R24's. At 12 threads, with the
+same inputs, the flow rebuilt the same routed block this time. That does
+not settle the question. Record R08 found that the global route stage
+did not repeat at a fixed thread count (R05 against R08), and why was
+never found. Two equal runs cannot show that every rebuild repeats, so
+the weakness stays listed.

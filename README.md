@@ -22,7 +22,9 @@ cells to their SLVT twins, which changes no wire, in two cases: on the worst pat
 than 70 ps below the best one (85 cells on R24's write stage, 54.6 to 108.1 ps), and at the driver of any net over
 the slew limit (4 pins at SS on R24's routed wires, 1 driver). The stages had moved by 30 to 90 ps between placement
 and sign-off in every run, which no RTL cut could hold (runs record R23 and R24). R23, the same ECO stage on R22's
-routed database, gave the same verdict with a spread of 62.9 ps.
+routed database, gave the same verdict with a spread of 62.9 ps. R25 ran `make signoff`
+again from a clean clone of `3168f44` (the same inputs as `ab9b6fe` but one fewer pending row), 12 threads: 8,152 s,
+exit status 0. It repeated R24 exactly, with the same netlist and global routes and the same log figure for figure (same runs record).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -59,8 +61,9 @@ route (runs record R11); with the far clock pins moved first and R12's placement
 (runs records R16, R20, R21, R23 and R24). A variant that balances on the global routes (`GRT_BALANCE`, off) left
 ring_clk at 31.3 ps (runs record R16).
 
-Known weaknesses: the global-route stage does not repeat exactly from run to run, so a rebuild need not make the
-routed database that a record describes (runs records R08, R13 and R16). R24's stage reports matched R22's through
+Known weaknesses: the global-route stage has not always repeated exactly from run to run, so a rebuild need not make the
+routed database that a record describes (runs records R08, R13 and R16). R25 did repeat R24 at the same inputs and
+thread count, but two equal runs cannot show that every rebuild will. R24's stage reports matched R22's through
 the global route stage at the same thread count, but its global routes differed in a few segments, and its stage
 slacks at sign-off differed from R23's by up to 5.3 ps. The stage balance now rests on the ECO stage's Vt swaps: a rebuild
 that lands a stage lower than SLVT cells can recover would miss it again, and the pass swaps every LVT cell on up to
