@@ -55,7 +55,7 @@ modes at all corners, the clock trees (register clock slew, and register skew wi
 corners), routing with no violation, slew and capacitance at all corners, equivalence with the RTL, every check
 of the sign-off command but the goals, the scan shift and four-state simulations on the final database, the
 recurrence stage balance, the SLVT share and the outline, and `make signoff` in one piece with exit status 0 (all
-R24, 2 h 41 min).
+R24, 2 h 41 min; R25 repeated it in 2 h 16 min).
 Open: the two bench goals of the specification (written for 8 lanes). The balancing step (`cts_balance.tcl`) met 30 ps at the clock-tree stage on R08's tree but not after global
 route (runs record R11); with the far clock pins moved first and R12's placement it held through detailed route
 (runs records R16, R20, R21, R23 and R24). A variant that balances on the global routes (`GRT_BALANCE`, off) left
