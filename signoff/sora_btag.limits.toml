@@ -105,12 +105,18 @@ top_supply_layer = "M9"              # M8 and M9 carry power
 macro_mw.fakeram7_128x64 = 2.0       # estimate per track-buffer SRAM
 macro_mw.fakeregfile_64x64 = 2.0     # estimate per hidden-state SRAM
 
-# Sustained throughput: 96 steps per 200-cycle event period
+# Sustained throughput at 4 lanes: 16-way multiplexing gives one event per 400 cycles, and its
+# 96 steps must fit in them, which is 48 steps per 200 cycles
 [[goal]]
 figure = "bench_steps_per_200_cycles"
-min = 96
+min = 48
 
-# Event latency, first track in to last score out, worst over all runs
+# Event latency at 4 lanes, first track in to last score out, worst over all runs
 [[goal]]
 figure = "bench_max_event_latency_cycles"
-max = 440
+max = 840
+
+# Outline fixed at RTL freeze: 2:1 core at 52% starting utilization, 192.780 x 99.360 um die
+[[goal]]
+figure = "die_area_um2"
+max = 19155
