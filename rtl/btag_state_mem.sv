@@ -3,6 +3,7 @@
 module btag_state_mem (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         rd_en,
   input  logic [5:0]   rd_addr,
   input  logic         head_rd,
@@ -21,11 +22,12 @@ module btag_state_mem (
   logic       lo_write_en;
   logic       hi_write_en;
 
-  // Share the read port between engine and head, and hold every enable low during reset
-  assign read_en = (rd_en | head_rd) & ~rst;
+  // Share the read port between engine and head. Hold every enable low during reset, and during scan
+  // shift, when the flops that drive the enables carry shift data (design review finding R13).
+  assign read_en = (rd_en | head_rd) & ~rst & ~scan_en;
   assign read_addr = head_rd ? head_addr : rd_addr;
-  assign lo_write_en = wr_lo_en & ~rst;
-  assign hi_write_en = wr_hi_en & ~rst;
+  assign lo_write_en = wr_lo_en & ~rst & ~scan_en;
+  assign hi_write_en = wr_hi_en & ~rst & ~scan_en;
 
   // Units 0 to 7
   fakeregfile_64x64 u_state_lo (

@@ -3,6 +3,7 @@
 module btag_trk_buf (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        wr_en,
   input  logic [6:0]  wr_addr,
   input  logic [63:0] wr_data,
@@ -15,9 +16,10 @@ module btag_trk_buf (
   logic       ram_we;
   logic [6:0] ram_addr;
 
-  // Hold every enable low during reset
-  assign ram_ce = (wr_en | rd_en) & ~rst;
-  assign ram_we = wr_en & ~rst;
+  // Hold every enable low during reset, and during scan shift, when the flops that drive the enables
+  // carry shift data (design review finding R13)
+  assign ram_ce = (wr_en | rd_en) & ~rst & ~scan_en;
+  assign ram_we = wr_en & ~rst & ~scan_en;
   assign ram_addr = wr_en ? wr_addr : rd_addr;
 
   fakeram7_128x64 u_ram (

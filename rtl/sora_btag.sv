@@ -135,6 +135,7 @@ module sora_btag #(
   btag_trk_buf u_trk_buf0 (
     .clk     (core_clk),
     .rst     (rst),
+    .scan_en (scan_en),
     .wr_en   (buf_wr_en & ~buf_wr_sel),
     .wr_addr (buf_wr_addr),
     .wr_data (buf_wr_data),
@@ -146,6 +147,7 @@ module sora_btag #(
   btag_trk_buf u_trk_buf1 (
     .clk     (core_clk),
     .rst     (rst),
+    .scan_en (scan_en),
     .wr_en   (buf_wr_en & buf_wr_sel),
     .wr_addr (buf_wr_addr),
     .wr_data (buf_wr_data),
@@ -255,6 +257,7 @@ module sora_btag #(
   btag_state_mem u_state_mem (
     .clk       (core_clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .rd_en     (state_rd_en),
     .rd_addr   (state_rd_addr),
     .head_rd   (head_rd),
