@@ -2,6 +2,22 @@
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/stage_timing.tcl
+
+# Measure clock slew at TT in a session of its own, because load.tcl defines the SS and FF corners
+# only. It runs before this session reads the block, so that the two blocks are never in memory together.
+set typical_slews [dict create]
+set session [open |[list openroad -threads [ord::thread_count] -exit -no_init \
+  $::env(FLOW_SCRIPTS)/clock_slew_typical.tcl 2>@1] r]
+while {[gets $session line] >= 0} {
+  puts $line
+  if {[regexp {^Worst clock slew, (\w+) pins: ([0-9.]+) ps at (\S+) \(([0-9]+) pins\)$} $line -> group slew pin count]} {
+    dict set typical_slews $group [list $slew $pin $count]
+  }
+}
+if {[catch {close $session} message]} {
+  fail "the TT clock slew session stopped: $message"
+}
+
 read_stage $::env(TARGETS_DB)
 set_flow_settings
 set ::clock_tree_built 1
@@ -93,6 +109,104 @@ foreach clock {core_clk ring_clk} {
       [expr {$most - $least <= 30.0 ? "PASS" : "FAIL"}]
   }
 }
+
+# Clock slew at TT on every register, clock gate and SRAM clock pin
+foreach {group label} {register "register clock" gate "clock gate" sram "SRAM clock"} {
+  if {![dict exists $typical_slews $group]} {
+    fail "no TT clock slew for the $group pins"
+  }
+  lassign [dict get $typical_slews $group] slew pin count
+  result "$label slew, typical (60 ps)" [format "%.1f ps at %s, %d pins" $slew $pin $count] \
+    [expr {$slew <= 60.0 ? "PASS" : "FAIL"}]
+}
+
+# Free scan_en for its arrivals at SS. The constraints hold it at 0 by case analysis, so the case is lifted
+# here and the port starts at 0 ps on core_clk. The figures carry the constraints' 5% derate and the
+# port's BUFx4 driving cell.
+set spef [file rootname $::env(TARGETS_DB)].spef
+if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(TARGETS_DB)]} {
+  fail "no routed parasitics for the scan_en arrivals ($spef missing or older than the database)"
+}
+set port [$block findBTerm scan_en]
+if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+  fail "no scan_en net in $::env(TARGETS_DB)"
+}
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0 -clock core_clk [get_ports scan_en]
+
+# Follow scan_en through its buffers and inverters to the pins that it drives
+set repeater [dict create]
+set repeaters 0
+set sinks {}
+set kinds [dict create "scan flop SE" 0 "clock gate SE" 0 other 0]
+set nets [list [$port getNet]]
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $repeater $master]} {
+        set cell [lindex [get_lib_cells -quiet */$master] 0]
+        dict set repeater $master [expr {$cell ne "" &&
+          ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+      }
+      if {[dict get $repeater $master]} {
+        incr repeaters
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      lappend sinks [$inst getName]/$pin
+      if {[string match SDF* $master] && $pin eq "SE"} {
+        dict incr kinds "scan flop SE"
+      } elseif {[string match ICG* $master] && $pin eq "SE"} {
+        dict incr kinds "clock gate SE"
+      } else {
+        dict incr kinds other
+      }
+    }
+  }
+  set nets $next
+}
+if {[llength $sinks] == 0} {
+  fail "scan_en drives no pin in $::env(TARGETS_DB)"
+}
+
+# Read the arrival window at each driven pin at SS, rise and fall
+set latest -1.0
+set earliest 1e9
+foreach sink $sinks {
+  set pin [get_pins $sink]
+  sta::redirect_string_begin
+  report_arrival -scene slow -digits 3 $pin
+  set text [sta::redirect_string_end]
+  set windows [regexp -all -inline {[rf] (-?[0-9.]+):(-?[0-9.]+)} $text]
+  if {[llength $windows] == 0} {
+    fail "no scan_en arrival at $sink: $text"
+  }
+  foreach {-> early late} $windows {
+    if {$late > $latest} {
+      set latest $late
+      set latest_pin [get_full_name $pin]
+    }
+    if {$early < $earliest} {
+      set earliest $early
+      set earliest_pin [get_full_name $pin]
+    }
+  }
+}
+result "scan_en pins driven" [format "%d pins: %s, through %d buffers and inverters" [llength $sinks] \
+  [join [lmap {kind count} $kinds {string cat "$count $kind"}] ", "] $repeaters] "measured"
+result "scan_en latest arrival, slow" [format "%.1f ps at %s" $latest $latest_pin] "measured"
+result "scan_en earliest arrival, slow" [format "%.1f ps at %s" $earliest $earliest_pin] "measured"
 
 close $report
 puts "Wrote $::report_dir/targets.rpt"
