@@ -3,9 +3,13 @@ Sora-BTAG design review
 =========================
 
 Before design work started, the architecture of Sora-BTAG was reviewed
-against its requirements alone. Each finding below was shown with a concrete failing
-case, and the fix is now part of the Sora-BTAG specification. A row stays
-open until the test or run that covers it exists and passes.
+against its requirements alone (findings R1 to R12). The first full pass,
+runs R24 and R25 with the RTL frozen at ``f0c7650``, was then read against
+the requirements in the same way (findings R13 to R20). Each finding below
+was shown with a concrete failing case, and its fix is part of the
+Sora-BTAG specification or the flow. A row stays open until the test or run
+that covers it exists and passes. The release build is the next ``make
+signoff`` from a clean clone, and it has not been run yet.
 
 Bench runs are named by their plusargs (``test=workload`` and so on). The
 workload run sends sustained back-to-back events with null tracks, empty
@@ -149,3 +153,97 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        it, and the longest chain sets the shift time.
      - scan shift simulation through all eight chains
      - closed: the scan shift simulation passes through all eight chains on the placement of runs record R02 (five core chains of 637 and 638 flops, three ring chains of 1,241)
+   * - R13
+     - With ``scan_en`` high, shift data passes through the flops that
+       drive the chip and write enables and addresses of all four SRAMs,
+       so every shift cycle can read or write any word. Shift power
+       includes the four macros, and no memory contents or outputs are
+       defined for test.
+     - high
+     - Each memory wrapper holds its chip and write enables low while
+       ``scan_en`` is high, and the specification states the memories'
+       behaviour during shift. The change to the frozen RTL gives this
+       finding as its reason, and its equivalence with ``f0c7650`` in the
+       functional mode must be proven.
+     - scan shift simulation on the final netlist, which fails if any SRAM
+       enable is high in a shift cycle and must be seen to fail on R24's
+       netlist
+     - open: release build, not yet run
+   * - R14
+     - The clock gate ``u_gate/u_curve_gate/u_icg`` sits 101.8 um from its
+       tree driver, with 82.0 to 100.4 ps of clock slew at SS on its clock
+       pin (R13 and R16 probes) against the planned 60 ps. The sign-off
+       clock slew check counts register pins only, so it passes.
+     - medium
+     - Clock gates are placed near the registers that they gate before the
+       tree is built, and the tree drives them. The targets report
+       measures clock slew on every clock-gate and SRAM clock pin as well
+       as on registers.
+     - targets report of the release build
+     - open: release build, not yet run
+   * - R15
+     - R24 signs off with hold +1.45 ps at FF (track input to a
+       track-buffer data pin) and a worst slew of 0.3191 ns against
+       0.32 ns. A rebuild with slightly different routes can fail either,
+       and flat timing at the chip level reads block hold a few ps worse.
+     - medium
+     - The flow repairs hold with margin, to at least +5 ps at FF in both
+       modes at sign-off, and repairs slew with a 10% margin, to at most
+       0.29 ns routed at SS.
+     - sign-off figures of the release build
+     - open: release build, not yet run
+   * - R16
+     - The layout holds no unused gates, so a functional fix after release
+       must change the base layers.
+     - low
+     - A scripted stage before global placement places a spread of spare
+       cells (about 1% of the standard cells: inverters, NAND, NOR, mux and
+       flops of each clock) with tied inputs. The structure check lists
+       them with a reason.
+     - placement report of the release build (count and spread of the
+       spares)
+     - open: release build, not yet run
+   * - R17
+     - Every ``make signoff`` ran from a clone without the locked files
+       beside it (lock N/A) and with ``--record`` (record N/A), so no
+       rebuild has been compared with the lock or with the recorded
+       figures.
+     - medium
+     - ``make signoff`` runs the command without ``--record``, so that the
+       record is judged, and a separate target renews the record after an
+       accepted change. The release build runs where the locked files are
+       beside the clone.
+     - lock and record PASS in the release build
+     - open: release build, not yet run
+   * - R18
+     - A change to the pin placement or the views script would alter the
+       LEF or Liberty that integration uses with no check failing. The
+       sign-off has no ``[[fault]]`` entry, so a later edit can make one of
+       the project's own scripts pass everything.
+     - medium
+     - The LEF and the SS and FF Liberty are committed as generated views
+       with ``[[rebuilt]]`` entries. ``[[fault]]`` entries plant a bad
+       input for each of the project's own scripts and undo the fixes of
+       R2, R4, R5, R6 and R13.
+     - rebuilt and faults PASS in the release build
+     - open: release build, not yet run
+   * - R19
+     - The README runs to several pages of CI and run history, and the
+       routed picture is one solid layer colour, so neither the units'
+       placement, the bus band nor the clock tree can be seen.
+     - low
+     - A short README, with the history in ``runs/``. Pictures of the
+       placement coloured by unit, of the clock tree and of the routed
+       signal layers, each naming its run.
+     - README of the release, with pictures from the release build
+     - open: release build, not yet run
+   * - R20
+     - ``scan_en`` reaches 8,586 scan flops and the clock gates, but it is
+       held by case analysis in both sign-off modes and is false in the
+       flow, so its insertion delay is unknown to the integrating level.
+     - low
+     - The targets report gives the worst arrival of the ``scan_en`` tree
+       at SS, and the integration notes give its budget against the shift
+       clock.
+     - targets report and the Sora-BTAG integration notes, Scan
+     - open: release build, not yet run

@@ -378,3 +378,235 @@ routed). A dash means the stage was not reached.
      - 0
      - 0 router violations
      - as R24
+
+Build of record
+===============
+
+R24 is ``make signoff`` in one piece from a clean clone of commit
+``ab9b6fe``, at 12 threads: 9,631 s (2 h 41 min), exit status 0, peak
+memory 25.3 GB. It rebuilt synthesis and every layout stage to GDS and the
+views, ran the sign-off command, and passed every one of the project's
+scripts (scan shift, four-state, stage slack, targets). The command's
+verdict is SIGNOFF OPEN. All 26 of its checks that apply pass, and only the
+two bench goals stay open, because the specification states them for
+8 lanes while the block is built at 4 (``signoff/pending`` at that
+commit). Every target that the project measures itself is met, the
+recurrence stage balance included (69.6 ps against 80 ps). The RTL is
+frozen at commit ``f0c7650``, after three re-cuts of the recurrence stages
+for the stage-slack report, with the outline fixed at 192.780 x 99.360 um
+(19,154.6 um2).
+
+The ECO stage swaps cells to their SLVT twins, which changes no wire, in two
+cases: on the worst paths into any recurrence stage more than 70 ps below
+the best one (85 cells on R24's write stage, 54.6 to 108.1 ps), and at the
+driver of any net over the slew limit (4 pins at SS on R24's routed wires,
+1 driver). The stages had moved by 30 to 90 ps between placement and
+sign-off in every run, which no RTL cut could hold (runs record R23 and
+R24). R23, the same ECO stage on R22's routed database, gave the same
+verdict with a spread of 62.9 ps.
+
+R25 ran ``make signoff`` again from a clean clone of ``3168f44`` (the same
+inputs as ``ab9b6fe`` but one fewer pending row), at 12 threads: 8,152 s
+(2 h 16 min), exit status 0. It repeated R24 exactly, with the same netlist
+and global routes and the same log figure for figure (same runs record).
+
+R24's figures beside those of earlier runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Figure
+     - R24, with earlier runs where they differ
+   * - Setup at SS
+     - sign-off +17.41 ps (an output port), +49.5 ps register to
+       register, TNS 0 (``func``); +5,170 ps (``shift``)
+   * - Hold
+     - sign-off +1.45 ps at FF, +13.59 ps at TT, +22.60 ps at SS, both
+       modes
+   * - Size
+     - 68,336 instances at placement, taps and macros included; synthesis
+       64,512 cells (sign-off count); 18.7% SLVT of 72,454 cells final
+   * - Recurrence stage balance
+     - spread 69.6 ps on the final database (read 114.9, sum 177.8,
+       curve 110.9, product 155.7, tanh 130.5, write 108.1 ps); R23
+       62.9 ps; R22 120.5 ps and R21 124.0 ps without the ECO stage's
+       swaps
+   * - Clock trees
+     - register skew ``core_clk`` 24.2 ps, ``ring_clk`` 27.4 ps at SS
+       (18.6 and 18.5 ps at FF); clock slew 54.1 ps at worst (sign-off
+       figure)
+   * - Global-route overflow
+     - 0, with 25% of the signal layers' tracks held back (15% on M2, M4
+       and M6)
+   * - Routing
+     - 0 router violations; the routing check and the kit's deck pass
+   * - Slew
+     - no pin over at any corner (worst 0.3191 ns at SS); 4 pins over on
+       the routed wires before the ECO stage's swap
+
+Clock skew balancing
+====================
+
+The balancing step (``cts_balance.tcl``) met 30 ps at the clock-tree stage
+on R08's tree but not after global route (runs record R11). With the far
+clock pins moved first and R12's placement it held through detailed route
+(runs records R16, R20, R21, R23 and R24). A variant that balances on the
+global routes (``GRT_BALANCE``, off) left ``ring_clk`` at 31.3 ps (runs
+record R16).
+
+Known weaknesses of the flow
+============================
+
+The global-route stage has not always repeated exactly from run to run, so
+a rebuild need not make the routed database that a record describes (runs
+records R08, R13 and R16). R25 did repeat R24 at the same inputs and thread
+count, but two equal runs cannot show that every rebuild will. R24's stage
+reports matched R22's through the global route stage at the same thread
+count, but its global routes differed in a few segments, and its stage
+slacks at sign-off differed from R23's by up to 5.3 ps.
+
+The stage balance now rests on the ECO stage's Vt swaps. A rebuild that
+lands a stage lower than SLVT cells can recover would miss it again, and
+the pass swaps every LVT cell on up to eight paths for each low end pin,
+more than the rule needs. The write stage still ends in a hold buffer
+before the state memory's data pin (R24: ``u_state_mem/hold5540``, an
+HB4xp67 that the pass swapped to SLVT, 116.2 ps of the path, from a probe
+on the final database).
+
+The register skew met its 30 ps with 2.6 ps to spare on ``ring_clk`` at SS
+in R23 and R24 (1.3 ps on ``core_clk`` in R16), so a rebuild may miss it.
+R24's hold slack at FF is +1.45 ps, from ``u_trk_in/cap_word[26]`` to the
+track buffer SRAM's ``wd_in[26]`` (R23: +2.14 ps, ``u_seq/stage_valid[6]``
+to ``u_state_hi/wen_in``; sign-off hold reports), and its worst slew at SS
+is 0.3191 ns against 0.32 ns. R22's slew misses (a scan flop's QN driving a
+long scan hop, and a bus pipe NAND2x1) show that a weak driver placed far
+from its loads can pass the global route stage's estimates and miss on the
+routed wires. The ECO stage's slew swap cures that only where the SLVT twin
+is strong enough and keeps hold.
+
+In R24 the SRAM enables are not held off while ``scan_en`` is high, so the
+memories are read and written at random during shift. The scan shift check
+stops on a chain whose flop drives cloned copies (their SI shares its net),
+as on the R04 layout. The frozen design's clone stage cloned nothing, so its
+chains have none.
+
+The clock gate ``u_gate/u_curve_gate/u_icg`` sits 101.8 um from its driver
+(R13), with 100.4 ps of clock slew at SS on its clock pin in R13 and
+82.0 ps in R16 (a probe with the flow's extraction). The sign-off clock
+slew check counts register pins only. Moving the gate onto a register leaf
+clocked its registers up to 108 ps late (runs record R13), so it stays.
+
+Any buffer that the ECO stage adds restarts the router over the whole
+block: about 20 minutes an iteration at 12 threads, and it stopped on a pin
+without access point (DRT-1231) in R04's trial, R07's, R10's and R13's
+first ECO. The ECO stage therefore repairs setup, slew and the stage
+balance by Vt swaps that keep LVT on cells with under 10 ps of hold slack,
+and its buffering slew repair and its rip-up of router violations are off.
+A hold miss on the routed database still needs the hold repair and its
+reroute.
+
+Up to R10, global placement's routability mode packed the datapath to the
+rows and the router's violations lay at its west edge. The flow now places
+without that mode and keeps the bus stages' repair cells in their fences
+(runs record R12). The ECO stage does not move its own repair cells into
+the fences.
+
+CI runs
+=======
+
+The test command is ``.ci/run``. Each row is one run of it on the commit
+named. Where a row says so, the run was on a fresh clone with an empty
+``HOME``. The last column says what else ran on the machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 35 14 8 30
+
+   * - Commit
+     - Commit and later changes
+     - Time
+     - CI_THREADS
+     - Beside
+   * - ``3168f44``
+     - R24's clone report; later commits change only the README and the
+       records. Fresh clone, empty HOME.
+     - 1,293 s (22 min)
+     - 3
+     - a 12-thread ``make signoff``
+   * - ``b81c505``
+     - R24's records; later commits change only the README and a record.
+       Fresh clone, empty HOME.
+     - 1,467 s (24 min)
+     - 3
+     - nothing, alone on the machine
+   * - ``ab9b6fe``
+     - R24's commit: the frozen RTL at ``f0c7650`` and the new ECO stage;
+       later commits change only the pending list, the README, the
+       documents and the records. Fresh clone, empty HOME.
+     - 1,516 s (25 min)
+     - 3
+     - R23 and R24
+   * - ``e542a23``
+     - R21's sign-off commit; later commits change only the README and
+       the records. Fresh clone, empty HOME.
+     - 1,463 s (24 min)
+     - 3
+     - R22's sign-off run
+   * - ``257386d``
+     - later commits change only the README, the records, the pending
+       list's wording, a comment and the ECO stage's default, which CI
+       does not reach. Fresh clone, empty HOME.
+     - 1,551 s (26 min)
+     - 3
+     - R20's ECO trial
+   * - ``73bb948``
+     - the re-cut RTL
+     - 1,613 s (27 min)
+     - 3
+     - R20's 12-thread detailed route
+   * - ``905a6ff``
+     - before the re-cuts. Fresh clone, empty HOME.
+     - 1,245 s (21 min)
+     - 3
+     - a 12-thread ``make signoff``
+   * - ``5f09b82``
+     -
+     - 1,355 s (23 min)
+     - 3
+     - the second sign-off run of R16
+   * - ``c837c7e``
+     -
+     - 1,757 s (29 min)
+     - 3
+     - R16's 12-thread detailed route
+   * - ``bede47e``
+     - Fresh clone, empty HOME.
+     - 1,986 s (33 min)
+     - 3
+     - the 10-thread detailed route of another ``make signoff``
+   * - ``e6869b1``
+     - Fresh clone, empty HOME.
+     - 2,073 s (35 min)
+     - 3
+     - the 12-thread detailed route of runs record R12's trial e
+   * - ``2e806b9``
+     - Fresh clone, empty HOME.
+     - 1,745 s (29 min)
+     - 3
+     - the 12-thread detailed route of R10
+   * - ``001a582``
+     - Fresh clone, empty HOME.
+     - 1,444 s (24 min)
+     - 6
+     - the detailed route of R08
+   * - ``ad68817``
+     - Fresh clone, empty HOME.
+     - 2,075 s (35 min)
+     - 6
+     - the 8-thread detailed route of R07
+   * - ``7d2bd10``
+     -
+     - 1,368 s
+     - 4
+     - the detailed route of R06
