@@ -50,6 +50,17 @@ export SCAN_ENABLE = scan_en
 export SCAN_ASYNC_PORTS = core_rst_n ring_rst_n
 export SCAN_STRIPE = 4.0
 
+# Spare cells for a metal-only change (design review R16): clusters on a grid of SPARE_COLUMNS by
+# SPARE_ROWS over the core, each a tie cell and eight spares with their inputs tied low, the flop on
+# each clock in turn. AO22 stands in for a mux, which the library lacks.
+export SPARE_PREFIX = spare_
+export SPARE_COLUMNS = 10
+export SPARE_ROWS = 8
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_L
+export SPARE_CELLS = INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L \
+  NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AO22x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+export SPARE_CLOCKS = core_clk ring_clk
+
 # Placement
 export PLACE_DENSITY ?= 0.62
 # Two sites of padding on each side of a cell, and no routability mode: that mode inflates cells in
@@ -64,7 +75,7 @@ export BUS_EDGE_BAND = 10.0
 export FENCE_STAGE_BUFFERS ?= 1
 export FENCE_REACH ?= 10.0
 
-FLOW_STAGES = 2_floorplan 2_macros 2_pins 2_pdn 2_taps 3_scan_swap 3_gpl 3_scan_stitch 3_place
+FLOW_STAGES = 2_floorplan 2_macros 2_pins 2_pdn 2_taps 3_scan_swap 3_spares 3_gpl 3_scan_stitch 3_place
 PLACE_EARLY_DB = $(FLOW_BUILD)/3_scan_stitch.odb
 
 # Run one stage: its log under logs/, its database beside the others
@@ -93,7 +104,10 @@ $(FLOW_BUILD)/2_taps.odb: $(FLOW_SCRIPT_DIR)/taps.tcl $(FLOW_BUILD)/2_pdn.odb
 $(FLOW_BUILD)/3_scan_swap.odb: $(FLOW_SCRIPT_DIR)/scan_swap.tcl $(FLOW_BUILD)/2_taps.odb
 	$(call flow_stage,3_scan_swap,scan_swap.tcl)
 
-$(FLOW_BUILD)/3_gpl.odb: $(FLOW_SCRIPT_DIR)/global_place.tcl $(FLOW_BUILD)/3_scan_swap.odb
+$(FLOW_BUILD)/3_spares.odb: $(FLOW_SCRIPT_DIR)/spares.tcl $(FLOW_BUILD)/3_scan_swap.odb
+	$(call flow_stage,3_spares,spares.tcl)
+
+$(FLOW_BUILD)/3_gpl.odb: $(FLOW_SCRIPT_DIR)/global_place.tcl $(FLOW_BUILD)/3_spares.odb
 	$(call flow_stage,3_gpl,global_place.tcl)
 
 $(FLOW_BUILD)/3_scan_stitch.odb: $(FLOW_SCRIPT_DIR)/scan_stitch.tcl $(FLOW_BUILD)/3_gpl.odb
@@ -170,7 +184,10 @@ export CTS_BALANCE_CELLS ?= BUFx6f_ASAP7_75t_L 16 BUFx3_ASAP7_75t_L 17 BUFx2_ASA
 
 # Timing repair after the tree, at global route and in the ECO (ps)
 export SETUP_MARGIN = 0
-export HOLD_MARGIN = 10
+# Hold is repaired 20 ps clear at global route, because detailed routing took 8.6 ps of it in R24
+# (+10.0 ps at FF on the global routes, +1.4 ps routed) and sign-off wants +5 ps left for flat
+# timing at the chip level (design review R15)
+export HOLD_MARGIN = 20
 export HOLD_MAX_PASSES ?= 1000
 export HOLD_REPAIR ?= 1
 export HOLD_MAX_ITERATIONS ?= 3000
@@ -187,7 +204,7 @@ export GRT_ADJUSTMENT = 0.25
 export GRT_LAYER_ADJUSTMENTS = M2 0.15 M4 0.15 M6 0.15
 # Slew and capacitance repair on the global routes keeps this much (percent) below the limits, for the
 # detailed routes' longer wires (R04: 0.374 ns against 0.32 ns at the scan-enable pins after routing)
-export SLEW_MARGIN = 15
+export SLEW_MARGIN = 25
 export CAP_MARGIN = 15
 # Slew repair passes at the end of global route, with a wider margin for the routed wires. Three
 # passes did not converge in R09 (each rerouting made about as many misses as it cleared, on 23 to 34
@@ -195,7 +212,9 @@ export CAP_MARGIN = 15
 # repair's buffer removal, now off) and one INVx13 net of 52 loads at 283 ps, which routed to 0.322 ns
 # at sign-off. The pass aims at 256 ps; on the R20 global routes four nets lay over that (runs record R21).
 export GRT_SLEW_PASSES ?= 1
-export GRT_FINAL_SLEW_MARGIN ?= 20
+# R24 routed its worst pin 25% above the global-route estimate (0.3191 ns against 0.256 ns), so the
+# pass aims at 0.224 ns (30%) for the 0.29 ns that design review R15 asks of the routed block.
+export GRT_FINAL_SLEW_MARGIN ?= 30
 # R05 reached 2 router violations at the 16th iteration (0 to 15) after about 3 hours and made no
 # progress in the four iterations after it (over an hour); the ECO stage takes the rest
 export DRT_END_ITERATION = 16
@@ -228,6 +247,10 @@ export ECO_DESIGN_REPAIR ?= 0
 export ECO_SLEW_MARGIN ?= 10
 # Buffer for the nets that repair_design leaves over the limit, put beside their drivers
 export ECO_SLEW_BUFFER ?= BUFx4_ASAP7_75t_L
+# Slew that the ECO stage's Vt swaps aim under on the routed wires (ns), 10% inside the library's
+# 0.32 ns, and the hold slack (ps) that a slew swap must leave at either corner (design review R15)
+export ECO_MAX_SLEW ?= 0.285
+export ECO_HOLD_FLOOR ?= 6
 export FILL_CELL_NAMES = FILLERxp5 FILLER
 # Two-dimensional register arrays whose flattened flop names collide with the RTL's (see 6_final.tcl)
 export FLATTENED_FLOPS = u_input/selects_q
@@ -291,23 +314,85 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/klayout.lyt
 # Hand-off views: a timing model for each corner in a session of its own, since with both corners
 # loaded the fast model would take slow delays; the LEF, netlist, parasitics and constraints
 export SHIFT_SDC = $(CURDIR)/constraints/sora_btag_shift.sdc
-$(FLOW_BUILD)/views/sora_btag_fast.lib: $(FLOW_SCRIPT_DIR)/views.tcl $(FLOW_BUILD)/6_final.odb
-	FLOW_CORNERS=fast $(OPENROAD_RUN) $(FLOW_SCRIPT_DIR)/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_fast.log
+export VIEW_MODE_SDCS = $(FLOW_SDC) $(SHIFT_SDC)
+VIEWS_DIR = $(FLOW_BUILD)/views
+VIEWS_SDC = $(FLOW_BUILD)/views_sdc/sora_btag_func.sdc
+VIEWS_COMMITTED = sora_btag.lef sora_btag_ss.lib sora_btag_ff.lib
+
+# Copy the functional constraints without set_driving_cell for the timing models. The chip level
+# puts its own drivers on the block's pins, and a driver left in the model would count twice.
+$(VIEWS_SDC): $(FLOW_SDC)
+	@mkdir -p $(@D)
+	@if grep -q -E '^[[:space:]]*set_driving_cell.*\\$$' $<; then \
+	  echo "FAIL: a set_driving_cell in $< runs on to the next line"; exit 1; fi
+	grep -v -E '^[[:space:]]*set_driving_cell' $< > $@
+	@if grep -n 'set_driving_cell' $@; then echo "FAIL: set_driving_cell left in $@"; rm -f $@; exit 1; fi
+
+$(VIEWS_DIR)/sora_btag_ff.lib: $(FLOW_SCRIPT_DIR)/views.tcl $(FLOW_BUILD)/6_final.odb $(VIEWS_SDC)
+	@mkdir -p $(FLOW_LOGS)
+	FLOW_CORNERS=fast FLOW_SDC=$(VIEWS_SDC) $(OPENROAD_RUN) $(FLOW_SCRIPT_DIR)/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_fast.log
 	@test -f $@
 
-$(FLOW_BUILD)/views/sora_btag_slow.lib: $(FLOW_SCRIPT_DIR)/views.tcl $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
-	FLOW_CORNERS=slow $(OPENROAD_RUN) $(FLOW_SCRIPT_DIR)/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_slow.log
-	@test -f $@ && test -f $(FLOW_BUILD)/views/sora_btag.lef
+$(VIEWS_DIR)/sora_btag_ss.lib: $(FLOW_SCRIPT_DIR)/views.tcl $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds \
+  $(VIEWS_SDC) $(SHIFT_SDC)
+	@mkdir -p $(FLOW_LOGS)
+	FLOW_CORNERS=slow FLOW_SDC=$(VIEWS_SDC) $(OPENROAD_RUN) $(FLOW_SCRIPT_DIR)/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_slow.log
+	@test -f $@ && test -f $(VIEWS_DIR)/sora_btag.lef
+
+# Copy the LEF and both timing models to views/ for integration. Each keeps the header that make views
+# wrote, so the committed file equals the built one until the layout changes.
+views-commit: views
+	@mkdir -p views
+	@for file in $(VIEWS_COMMITTED); do \
+	  grep -q 'Generated by make views' $(VIEWS_DIR)/$$file || { echo "FAIL: $(VIEWS_DIR)/$$file has no generator header"; exit 1; }; \
+	  cp $(VIEWS_DIR)/$$file views/$$file; \
+	  echo "Copied $(VIEWS_DIR)/$$file to views/$$file"; \
+	done
+
+# Port timing of the LEF and both models against the final database, without building either.
+# CHECK_VIEWS_DIR=views checks the committed copies.
+CHECK_VIEWS_DIR ?= $(VIEWS_DIR)
+CHECK_VIEWS_WORK = $(CHECKS_WORK)/views
+
+check-views:
+	python3 tests/check_views.py --build $(FLOW_BUILD) --views $(CHECK_VIEWS_DIR) --work $(CHECK_VIEWS_WORK)
+
+# The check must fail on a slow model with the delays of score_valid scaled by 1.2 and trk_valid removed
+check-views-bad:
+	@mkdir -p $(CHECK_VIEWS_WORK)
+	@echo "== views check on a damaged model (must fail)"
+	@python3 tests/check_views.py --build $(FLOW_BUILD) --views $(CHECK_VIEWS_DIR) --work $(CHECK_VIEWS_WORK)/bad \
+	  --corners slow --scale-arc score_valid:1.2 --drop-port trk_valid > $(CHECK_VIEWS_WORK)/bad.log 2>&1 \
+	  && { echo "FAIL: the check passed a damaged model"; exit 1; } || true
+	@grep -E "^(Damaged|FAIL: pins)|^(score_valid|trk_valid) " $(CHECK_VIEWS_WORK)/bad.log
+	@tail -n 1 $(CHECK_VIEWS_WORK)/bad.log
+	@grep -q "^score_valid .*FAIL  setup differs" $(CHECK_VIEWS_WORK)/bad.log
+	@grep -q "^trk_valid .*FAIL  missing from the model" $(CHECK_VIEWS_WORK)/bad.log
+	@grep -q "^FAIL: pins in only one of the LEF and the model: 1, among them trk_valid" $(CHECK_VIEWS_WORK)/bad.log
+	@echo "PASS: the views check rejected the damaged model"
 
 # Layout picture of the routed block
 $(FLOW_BUILD)/6_final.png: $(FLOW_SCRIPT_DIR)/image.py $(FLOW_BUILD)/6_final.def
 	$(PYTHON_EXE) $(FLOW_SCRIPT_DIR)/image.py $(FLOW_BUILD)/6_final.def $@
 
-.PHONY: clone cts route eco gds views final-image
+# Pictures by unit, clock and signal layer, titled with the run (make pictures RUN=R24). They are drawn
+# from whatever 6_final.def is there, so that a finished run's folder can be given as FLOW_BUILD without
+# make rebuilding it.
+PICTURES_DEF ?= $(FLOW_BUILD)/6_final.def
+PICTURES_DIR ?= $(FLOW_BUILD)/pictures
+
+.PHONY: pictures
+pictures:
+	$(if $(strip $(RUN)),,$(error Give the run name for the titles, for example make pictures RUN=R24))
+	@test -f $(PICTURES_DEF) || { echo "No routed DEF at $(PICTURES_DEF)"; exit 1; }
+	@mkdir -p $(PICTURES_DIR)
+	$(PYTHON_EXE) $(FLOW_SCRIPT_DIR)/pictures.py $(PICTURES_DEF) $(PICTURES_DIR) --run $(RUN)
+
+.PHONY: clone cts route eco gds views views-commit check-views check-views-bad final-image
 
 final-image: $(FLOW_BUILD)/6_final.png
 
-views: $(FLOW_BUILD)/views/sora_btag_slow.lib $(FLOW_BUILD)/views/sora_btag_fast.lib
+views: $(VIEWS_DIR)/sora_btag_ss.lib $(VIEWS_DIR)/sora_btag_ff.lib
 
 clone: $(FLOW_BUILD)/4_clone.odb
 

@@ -209,7 +209,7 @@ proc remove_idle_buffers {} {
   while 1 {
     set found 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set input [[$inst findITerm A] getNet]

@@ -22,6 +22,48 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Move each clock gate to the middle of the registers that it gates, before the tree is built, so
+# that the tree reaches the gate where its registers lie. Placed for timing alone, a gate ended
+# 101.8 um from its tree driver with up to 100 ps of clock slew at SS (design review R14).
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr sinks
+  }
+  if {$sinks == 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  set old_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set old_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set new_x [expr {$sum_x / $sinks}]
+  set new_y [expr {$sum_y / $sinks}]
+  $inst setLocation [expr {$new_x - [$box getDX] / 2}] [expr {$new_y - [$box getDY] / 2}]
+  puts [format "Clock gate %s: %d registers, moved %.1f um to their centre" [$inst getName] $sinks \
+    [microns [expr {abs($new_x - $old_x) + abs($new_y - $old_y)}]]]
+  incr gates_moved
+}
+puts "Clock gates moved to their registers: $gates_moved"
+fence_stage_buffers
+detailed_placement
+check_placement -verbose
+
 # Build the trees with clock wires estimated on M5
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \

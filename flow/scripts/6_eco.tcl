@@ -282,9 +282,11 @@ set setup_worst [sta::worst_slack -corner slow -max]
 set hold_worst [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
 # Slew and capacitance on the routed wires: the repair at global route kept a margin on estimated wires,
 # and long detailed routes can still exceed the limits
+# Count slew against the ECO's own limit, inside the library's
+set_max_transition [expr {$::env(ECO_MAX_SLEW) * 1000}] [current_design]
 set slew_count [sta::max_slew_violation_count]
 set cap_count [sta::max_capacitance_violation_count]
-puts "Routed wires: $slew_count slew and $cap_count capacitance violations"
+puts "Routed wires: $slew_count slew (over $::env(ECO_MAX_SLEW) ns) and $cap_count capacitance violations"
 set design_repair [expr {$::env(ECO_DESIGN_REPAIR) && ($slew_count > 0 || $cap_count > 0)}]
 set router_violations [read_router_violations $report_dir/5_drt_drc.rpt]
 puts "Router violations left by the detailed route: [llength $router_violations]"

@@ -79,7 +79,7 @@ proc vt_swap_slew {} {
     set master [[$inst getMaster] getName]
     swap_master $inst $twin
     set hold [get_property [get_pins $driver] slack_min]
-    if {$hold < 0} {
+    if {$hold < $::env(ECO_HOLD_FLOOR)} {
       swap_master $inst $master
       puts [format "Slew swap: %s kept %s, SLVT left its hold slack at %.1f ps" $driver $master $hold]
       continue

@@ -1,7 +1,7 @@
 # Global placement
 
 source $::env(FLOW_SCRIPTS)/load.tcl
-load_stage $::env(BUILD_DIR)/3_scan_swap.odb 1
+load_stage $::env(BUILD_DIR)/3_spares.odb 1
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]

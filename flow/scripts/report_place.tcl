@@ -24,9 +24,48 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {[microns [expr {[$core xMax] - [$core xMin]}]] * [microns [expr {[$core yMax] - [$core yMin]}]]}]
+
+# Count the spare cells and their spread: by kind, by clock for the flops, and the largest distance
+# from any point of the core to the nearest spare flop
+set spares [dict create]
+set spare_flops {}
+set spare_clocks [dict create]
+foreach inst [$block getInsts] {
+  if {![string match $::env(SPARE_PREFIX)* [$inst getName]] || [[$inst getMaster] getName] eq $::env(SPARE_TIE_CELL)} {
+    continue
+  }
+  dict incr spares [[$inst getMaster] getName]
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend spare_flops [list $x $y]
+    dict incr spare_clocks [[[$inst findITerm CLK] getNet] getName]
+  }
+}
+set spare_count [tcl::mathop::+ 0 {*}[dict values $spares]]
+if {$spare_count == 0} {
+  fail "no spare cells with the prefix $::env(SPARE_PREFIX)"
+}
+set reach 0
+for {set gx [$core xMin]} {$gx <= [$core xMax]} {incr gx [dbu 2.0]} {
+  for {set gy [$core yMin]} {$gy <= [$core yMax]} {incr gy [dbu 2.0]} {
+    set nearest -1
+    foreach point $spare_flops {
+      set distance [expr {abs([lindex $point 0] - $gx) + abs([lindex $point 1] - $gy)}]
+      if {$nearest < 0 || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    set reach [expr {max($reach, $nearest)}]
+  }
+}
+
 set summary [open $report_dir/3_place_summary.rpt w]
 foreach line [list \
   [format "Placed instances: %d (without %d taps and 4 macros)" $placed $taps] \
+  [format "Spare cells: %d (%.2f%% of placed instances): %s" $spare_count [expr {100.0 * $spare_count / $placed}] \
+    [join [lmap {name count} $spares {format "%d %s" $count $name}] ", "]] \
+  [format "Spare flops by clock: %s; every core point within %.1f um (Manhattan) of a spare flop" \
+    [join [lmap {name count} $spare_clocks {format "%d on %s" $count $name}] ", "] [microns $reach]] \
   [format "Cell area: %.1f um2 with taps, macro area %.1f um2" $cell_area $macro_area] \
   [format "Utilization: %.1f%% of %.1f um2 core" [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $core_area]] {
   puts $line

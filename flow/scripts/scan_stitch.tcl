@@ -63,7 +63,7 @@ proc source_of {net} {
 set flops [dict create]
 set clock_of [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match $::env(SPARE_PREFIX)* [$inst getName]]} {
     continue
   }
   set source [source_of [[$inst findITerm CLK] getNet]]

@@ -19,17 +19,60 @@ proc report_stage_timing {name} {
     > $::report_dir/${name}_hold.rpt
 }
 
+# Clock of each register: the clock port whose tree reaches its clock pin, through buffers, inverters
+# and clock gates. A dict from register name to clock port.
+proc register_clocks {} {
+  set block [ord::get_db_block]
+  set clocks [dict create]
+  foreach port {core_clk ring_clk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      fail "no net on clock port $port"
+    }
+    set front [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $front] > 0} {
+      set next {}
+      foreach net $front {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]] || [[$inst getMaster] isBlock]} {
+            continue
+          }
+          dict set seen [$inst getName] 1
+          if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+              dict set clocks [$inst getName] $port
+            }
+            continue
+          }
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return $clocks
+}
+
 # Clock arrival at each register's clock pin, in ps: a dict of {clock corner} to a list, late
-# arrivals at the slow corner and early ones at the fast corner. Registers under the ring and its
-# reset synchronizer are on ring_clk, all others on core_clk.
+# arrivals at the slow corner and early ones at the fast corner
 proc register_clock_arrivals {} {
   set arrivals [dict create]
+  set clocks [register_clocks]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
       continue
     }
     set name [$inst getName]
-    set clock [expr {[regexp {^u_(cfg_ring|ring_rst_sync)/} $name] ? "ring_clk" : "core_clk"}]
+    if {![dict exists $clocks $name]} {
+      fail "register $name is reached by no clock port"
+    }
+    set clock [dict get $clocks $name]
     set pin [get_pins -of_objects [get_cells $name] -filter "name == CLK"]
     if {[llength $pin] != 1} {
       fail "register $name has no single clock pin"
