@@ -73,3 +73,70 @@ reason = "scan flops are swapped in and the eight chains stitched during layout;
 
 [power]
 workload = "test=workload"
+
+# Planted faults
+
+# Own scripts, each on a damaged copy of a built database
+[[fault]]
+name = "cut_scan_chain"
+build = "openroad -no_init -exit -threads 2 tests/faults/cut_scan_chain.tcl"
+command = "make scan-shift SCAN_SHIFT_DB=build/sora_btag/6_final.odb"
+says = "is not connected to a chain"
+needs = ["build/sora_btag/6_final.odb"]
+
+# A track buffer's chip enable follows scan_en (Sora-BTAG design review, finding R13)
+[[fault]]
+name = "sram_enable_in_shift"
+build = "openroad -no_init -exit -threads 2 tests/faults/sram_enable_in_shift.tcl"
+command = "make scan-shift SCAN_SHIFT_DB=build/sora_btag/6_final.odb"
+says = "fakeram7_128x64 ce_in high in"
+needs = ["build/sora_btag/6_final.odb"]
+
+[[fault]]
+name = "core_reset_tied_off"
+build = "openroad -no_init -exit -threads 2 tests/faults/core_reset_tied_off.tcl"
+command = "make four-state FOUR_STATE_NETLIST=build/sora_btag/6_final.odb"
+says = "checks failed"
+needs = ["build/sora_btag/6_final.odb"]
+
+[[fault]]
+name = "slow_product_stage"
+build = "openroad -no_init -exit -threads 2 tests/faults/slow_stage.tcl"
+command = "make stage-slack THREADS=2 STAGE_DB=build/sora_btag/6_final.odb"
+says = "against 80 ps: FAIL"
+needs = ["build/sora_btag/6_final.odb", "build/sora_btag/6_final.spef"]
+
+[[fault]]
+name = "slvt_share"
+build = "openroad -no_init -exit -threads 2 tests/faults/slvt_share.tcl"
+command = "make targets THREADS=2 TARGETS_DB=build/sora_btag/6_final.odb"
+says = "targets: 1 missed"
+needs = ["build/sora_btag/6_final.odb", "build/sora_btag/6_final.spef", "build/sora_btag/2_floorplan.odb"]
+
+[[fault]]
+name = "moved_score_pin"
+build = "openroad -no_init -exit -threads 2 tests/faults/moved_pin.tcl"
+command = "python3 tests/check_floorplan.py --legalized build/sora_btag/3_place.odb"
+says = "wrong: ['score_valid']"
+needs = ["build/sora_btag/3_place.odb", "build/sora_btag/2_floorplan.odb"]
+
+# Fixes of the Sora-BTAG design review undone in the RTL
+[[fault]]
+name = "review_r2_head_read_on_engine_slot"
+patch = "tests/faults/head_read_on_engine_slot.patch"
+fails = "bench"
+
+[[fault]]
+name = "review_r4_null_step_write_gated"
+patch = "tests/faults/null_step_write_gated.patch"
+fails = "bench"
+
+[[fault]]
+name = "review_r5_window_close_exact"
+patch = "tests/faults/window_close_exact.patch"
+fails = "bench"
+
+[[fault]]
+name = "review_r6_flight_ends_at_last_score"
+patch = "tests/faults/flight_ends_at_last_score.patch"
+fails = "bench"
