@@ -393,6 +393,18 @@ The input hold constraints in the Liberty views are large (for example
 clock pin and the registers sit about 300 ps behind it. They are met by a
 chip tree that is balanced to the insertion delay above.
 
+The timing models carry no on-chip variation. OpenROAD's model writer drops
+the constraints' 5% derates, and a derate at the chip level does not reach a
+model's setup and hold arcs. Input hold in the models therefore reads better
+than the block's own sign-off: on R25's database, ``bus_in`` had 32.0 ps of
+hold slack at SS in sign-off and 68.6 ps through the SS model, and 7.9 ps
+against 28.5 ps at FF. Output timing from the models lies within about 9 ps
+of sign-off once the chip applies the same derates. When you time the chip
+against the models, add at least 40 ps of hold margin on the block's inputs,
+or time the block flat with its netlist and SPEF. The project's views check
+(``make check-views``) compares each port group of the models with the final
+database without derates, and fails on a difference over 15 ps.
+
 SRAM views
 ==========
 

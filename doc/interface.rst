@@ -285,6 +285,37 @@ together with the ring reset, and 4 ring cycles for ``ring_rst_n``. With these
 lengths, a first-of-event word in cycle ``b + 2`` of the core reset is
 accepted, as long as no load is under way.
 
+Scan
+====
+
+In shift mode you hold ``scan_en`` high and both reset pins high, and run
+both clock ports at 10 ns. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 4 shift on ``core_clk`` and chains 5 to 7 on
+``ring_clk``. The chains' balance and inversions are in the Sora-BTAG
+specification, Scan.
+
+The four SRAM macros are neither read nor written while ``scan_en`` is high
+(Sora-BTAG design review, finding R13).
+
+.. list-table:: SRAM macros by mode
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``scan_en`` high (shift)
+     - ``scan_en`` low (functional or capture)
+   * - Chip and write enables (``ce_in``, ``we_in``, ``ren_in``,
+       ``wen_in``)
+     - held low
+     - from the flops of the track input, the engine and the head
+   * - Contents
+     - kept
+     - written as the flops select, so a capture cycle can overwrite any
+       word
+   * - Outputs
+     - undefined (the behavioural models hold the last word read)
+     - undefined until the first read after shift, then the last word read
+
 Where requests meet
 ===================
 
@@ -336,3 +367,6 @@ Where requests meet
        error 2.
    * - An error and a core reset in one cycle
      - The reset wins and the bit stays clear.
+   * - Scan shift (``scan_en`` high) against a memory access that the
+       shifted flops would request
+     - No access is made, and every memory word keeps its value.

@@ -19,29 +19,33 @@ the main sizes and margins.
 RTL freeze. The RTL was frozen at commit ``6837891`` (the weight select
 registers), with ``LANES = 4`` and the outline under Floorplan. From then
 on an RTL change needs a reason from a report, a review finding or a
-failing test, and its commit message gives that reason. Three such changes
-followed, all for the stage-slack report (see Pipeline stages): the
+failing test, and its commit message gives that reason. Four such changes
+followed. Three are for the stage-slack report (see Pipeline stages), the
 re-cuts of the recurrence stages at commits ``71a2ce1``, ``d8f8536`` and
-``f0c7650``. The RTL is frozen at ``f0c7650``.
+``f0c7650``. The fourth, at commit ``fa8f28d``, holds the memory
+enables low in scan shift (Sora-BTAG design review, finding R13, see Scan).
+Its functional mode is proven equivalent to ``f0c7650`` (runs record R26).
+The RTL is frozen at ``fa8f28d``.
 
 Normal operation
 ================
 
 The trigger time-multiplexes eight chips, so this block sees one event every
-200 core cycles. The track sorter sends one 80-bit word per cycle, with no
-backpressure. A first-of-event word opens a 200-cycle window. Every word in
-the window is written into one of two track buffers at address {jet, rank},
-and a valid map records which of the 96 slots (8 jets by 12 ranks) received
-a word. When the window closes, the event passes to the engine and the next
-window fills the other buffer.
+200 core cycles (sixteen chips and 400 cycles at the 4 lanes that the block
+is built with, see below). The track sorter sends one 80-bit word per cycle,
+with no backpressure. A first-of-event word opens a window of one event
+period. Every word in the window is written into one of two track buffers at
+address {jet, rank}, and a valid map records which of the 96 slots (8 jets
+by 12 ranks) received a word. When the window closes, the event passes to
+the engine and the next window fills the other buffer.
 
 The engine computes one step (jet j, rank k) per ``P`` cycles, with ``LANES``
 hidden units per cycle. Jets are interleaved, so each jet returns every
 ``8P`` cycles, and one event's 96 steps take 192 of its 200 cycles at
-``LANES`` = 8. The hidden state of every jet lives in two register-file
-macros. After rank 11 the dense head reads each jet's final state and
-sends its score word. The scores of an event leave at fixed cycles after
-its window closes.
+``LANES`` = 8. At ``LANES`` = 4 they take 384 of its 400 cycles. The
+hidden state of every jet lives in two register-file macros. After rank 11
+the dense head reads each jet's final state and sends its score word. The
+scores of an event leave at fixed cycles after its window closes.
 
 .. list-table:: Sizing parameters
    :header-rows: 1
@@ -79,9 +83,13 @@ its window closes.
 ``LANES`` = 8 was planned. The setting is chosen at the first placement as
 whichever of the two counts of placed instances lies nearer 50,000. The
 first placements gave 100,827 instances at 8 lanes and 65,865 at 4, so the
-block is built with ``LANES`` = 4, and the system moves to 16-way
-multiplexing. Everything below is written for both settings, with figures
-for 8 lanes unless the 4-lane figure is given beside it.
+block is built with ``LANES`` = 4. For 4 lanes the requirements move the
+system to 16-way multiplexing, so the block sees one event every 400
+cycles and must sustain the event's 96 steps in each 400-cycle period,
+which is 48 steps per 200 cycles. They set the event bound, first track in
+to last score out, at 840 cycles. Everything below is written for both
+settings, with figures for 8 lanes unless the 4-lane figure is given beside
+it.
 
 Function and number formats
 ===========================
@@ -436,7 +444,8 @@ reads jet ``j`` at ``T0 + 362 + 4j``.
 The parity bit toggles with each event, and the state address is
 {parity, jet}. The remaining 48 words of each memory are not used. The
 track buffer address is {jet[2:0], rank[3:0]}. Every memory enable is held
-low while the synchronized core reset is asserted.
+low while the synchronized core reset is asserted, and while ``scan_en`` is
+high (see Scan).
 
 No two requests meet on one port. The head reads at odd offsets from
 ``T0`` and the engine at even ones, and the next event's first state read
@@ -748,6 +757,29 @@ later, inverted when ``N`` is odd. The shift simulation accounts for it.
 In shift mode ``scan_en`` is 1, both clock ports carry a 10 ns shift clock,
 and both reset pins are held high. Scan outputs are tied low in the RTL
 until stitching.
+
+Memories in shift
+-----------------
+
+The sequencer, input-stage and write-path flops that drive the memory
+enables and addresses are on the chains, so in shift they carry shift data.
+Each memory wrapper (``btag_trk_buf``, ``btag_state_mem``) therefore gates
+its chip and write enables with ``scan_en``. While ``scan_en`` is high,
+``ce_in`` and ``we_in`` of both track buffers and ``ren_in`` and ``wen_in``
+of both state memories are low, so no SRAM word is read or written and no
+macro access adds to the shift power. The gate was added after RTL freeze
+for the Sora-BTAG design review, finding R13.
+
+The memory contents after shift are those from before it. The memory
+outputs are undefined during shift. The behavioural models in
+``tb/macros`` hold the last word read, which is unknown after power-up. No
+flop takes them while ``scan_en`` is high, because every scan flop then
+takes its scan input. With ``scan_en`` low, in functional mode and in a
+capture cycle, the enables follow the flops again, so a capture can read or
+write any word that the shifted state selects.
+
+The scan shift simulation fails if any of the eight enable pins is high or
+unknown in any shift cycle.
 
 Floorplan
 =========
@@ -1091,6 +1123,11 @@ The testbench checks every score word and its cycle against the NumPy
 model, ``bus_out`` in every cycle, and ``score_err`` at checkpoints where
 the error bits have settled. Where this document leaves an outcome free,
 the bench does not check it.
+
+The two workload runs measure the sustained rate and the worst event
+latency. On the RTL at ``fa8f28d`` they give 48 steps per 200 cycles
+and 803 cycles, against the 4-lane figures of at least 48 steps per 200
+cycles and at most 840 cycles (see Normal operation).
 
 Mutants that no test can reach
 ------------------------------

@@ -17,7 +17,8 @@ four-state:
 	python3 tests/four_state.py --work $(CHECKS_WORK)/four_state $(FOUR_STATE_NETLIST)
 
 # Both checks must fail on bad inputs: a database before stitching, a chain cut in the netlist,
-# and a core reset that is never asserted. Each must fail for the expected reason.
+# a memory enable tied high in the netlist, and a core reset that is never asserted. Each must
+# fail for the expected reason.
 scan-shift-bad:
 	@mkdir -p $(CHECKS_WORK)
 	@echo "== scan shift on a database before stitching (must fail)"
@@ -31,7 +32,13 @@ scan-shift-bad:
 	@grep -E "^ +[0-9]+ +[0-9]+ .*(PASS|FAIL)$$" $(CHECKS_WORK)/scan_shift_cut.log
 	@tail -n 1 $(CHECKS_WORK)/scan_shift_cut.log
 	@grep -q "^FAIL: 1 of 8 chains did not shift their pattern" $(CHECKS_WORK)/scan_shift_cut.log
-	@echo "PASS: the scan shift check rejected both bad inputs"
+	@echo "== scan shift with one memory enable tied high in the netlist (must fail)"
+	@python3 tests/scan_shift.py --work $(CHECKS_WORK)/scan_shift_bad --tie-memory-enable $(SCAN_SHIFT_DB) \
+	  > $(CHECKS_WORK)/scan_shift_enable.log 2>&1 && { echo "FAIL: the check passed a memory enable tied high"; exit 1; } || true
+	@grep -E "^fake\w+ +\S+ +\w+ +[0-9]+ +[0-9]+  (PASS|FAIL)$$" $(CHECKS_WORK)/scan_shift_enable.log
+	@grep "^FAIL: memory enables" $(CHECKS_WORK)/scan_shift_enable.log
+	@grep -q "^FAIL: memory enables not held low in shift: .*fakeregfile_64x64 ren_in high in [1-9]" $(CHECKS_WORK)/scan_shift_enable.log
+	@echo "PASS: the scan shift check rejected all three bad inputs"
 
 four-state-bad:
 	@mkdir -p $(CHECKS_WORK)

@@ -54,15 +54,26 @@ proc source_of {net} {
 }
 
 # Write one link a line: what drives each scan input pin and each scan output port
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : "spare_"}]
 set out [open $::env(SCAN_CHAINS) w]
 set flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    puts $out "MACRO [$inst getName] $master"
+    continue
+  }
   if {[string match DFF* $master]} {
     puts $out "PLAIN [$inst getName] $master"
     continue
   }
   if {![string match SDF* $master]} {
+    continue
+  }
+
+  # Spare flops stay off the chains, with SI tied
+  if {[string match $spare_prefix* [$inst getName]]} {
+    puts $out "SPARE [$inst getName] [join [source_of [[$inst findITerm SI] getNet]]]"
     continue
   }
   set si [$inst findITerm SI]

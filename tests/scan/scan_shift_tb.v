@@ -82,10 +82,12 @@ module scan_shift_tb;
     ring_din = 8'd0;
     scan_in = 8'd0;
 
-    // Sample before driving, so the value read in cycle c left scan_in in an earlier cycle
+    // Sample before driving, so the value read in cycle c left scan_in in an earlier cycle. The memory
+    // enables (scan_memory_enables, written by scan_shift.py from the database's macros) are the ones
+    // that the macros take at the next rising edge.
     for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
       @(negedge core_clk);
-      $display("SHIFT %0d %b", cycle, scan_out);
+      $display("SHIFT %0d %b %b", cycle, scan_out, scan_memory_enables.enables);
       $fflush;
       scan_in = pattern[cycle];
     end
