@@ -591,6 +591,25 @@ move by two cycles.
      - ``sat8``, score word, zero when not valid
      - ``score_valid``, ``score_data``
 
+Register cloning
+----------------
+
+The clone stage runs on the placed database, before the clock tree. It
+looks at registers that match ``u_recur/state_q*``, ``*phase_q*`` and
+``u_seq/stage_valid*``, the state bits and the phase and stage-valid
+selects that fan out across the datapath. A register is cloned only if it
+drives at least 8 sinks and its worst placed slack at SS is under 100 ps.
+Its loads are then split by place among copies of at most 8 loads (16
+copies at most), and a copy is kept only if the worst slack through the
+register gains at least 2 ps.
+
+On the closure rebuild's netlist (runs record R27) 141 registers match and
+none is cloned. The phase selects of the input and recurrent units drive
+32 to 128 sinks but have 167 to 484 ps of placed slack, above the 100 ps
+threshold. After the stage re-cuts, each state bit and stage-valid bit
+drives 1 to 3 sinks. The clone report (``runs/r27_clone.rpt``) lists every
+register with its fan-out and slack.
+
 Resets
 ======
 
@@ -1124,10 +1143,14 @@ model, ``bus_out`` in every cycle, and ``score_err`` at checkpoints where
 the error bits have settled. Where this document leaves an outcome free,
 the bench does not check it.
 
-The two workload runs measure the sustained rate and the worst event
-latency. On the RTL at ``fa8f28d`` they give 48 steps per 200 cycles
-and 803 cycles, against the 4-lane figures of at least 48 steps per 200
-cycles and at most 840 cycles (see Normal operation).
+The two workload runs (``test=workload`` with seeds 1 and 2) measure the
+sustained rate and the worst event latency. Each sends four bursts of five
+random events back to back, with a full configuration reload after each
+burst, so the rate is held across reloads. On the RTL at ``fa8f28d`` they
+give 48 steps per 200 cycles and 803 cycles, against the 4-lane figures of
+at least 48 steps per 200 cycles and at most 840 cycles (see Normal
+operation). The 16-cycle bound from a state read to its write-back is an
+assertion in ``btag_state_mem``, checked on every engine read of every run.
 
 Mutants that no test can reach
 ------------------------------

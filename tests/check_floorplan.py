@@ -380,6 +380,13 @@ def main():
         flops[name] = dict(master=master, clock=clock.split(":", 1)[-1], si=si, data=data)
     plain = [n for n, f in flops.items() if not f["master"].startswith("SDF")]
     check(not plain, f"{len(flops)} flops, {len(plain)} without scan")
+
+    # Spare flops stay off the chains, with SI tied
+    prefix = settings.get("SPARE_PREFIX", "spare_")
+    spares = {n: f for n, f in flops.items() if n.startswith(prefix)}
+    stitched = [n for n, f in spares.items() if not f["si"].startswith("logic:")]
+    check(not stitched, f"{len(spares)} spare flops off the chains ({len(stitched)} with SI not tied)")
+    flops = {n: f for n, f in flops.items() if n not in spares}
     following = {}
     for name, flop in flops.items():
         following.setdefault(flop["si"], []).append(name)
