@@ -163,6 +163,8 @@ export CLONE_MAX_SLACK = 100
 
 # Clock tree
 export SRAM_CLOCK_PINS = clk rclk wclk
+# An SRAM clock pin goes on a register leaf whose registers all lie within this many um of its driver
+export SRAM_LEAF_SPAN ?= 20
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # Clock pins farther than this (um) from their tree driver move to the nearest net of the same tree
@@ -233,6 +235,12 @@ export ECO_VT_SWAP_HOLD_GUARD ?= 10
 # (ps) below the best stage go to SLVT, for the specification's 80 ps rule with room for the final
 # extraction. 0 turns the pass off.
 export ECO_STAGE_SPREAD ?= 70
+# Register skew in the ECO stage (ps): tree buffers above the latest registers of a clock go to SLVT
+# until the spread at SS is within the target, 2 ps inside the 30 ps plan; a swap must leave every
+# register it moves at least the step later than the earliest one
+export CLOCK_SKEW_TARGET ?= 28
+export CLOCK_SKEW_STEP ?= 8
+export CLOCK_SKEW_ROUNDS ?= 4
 export ECO_STAGE_ROUNDS ?= 6
 # Slew and capacitance repair on the routed wires (repair_design on the extracted parasitics, then a
 # buffer beside each driver still over the limit): R06 left 173 pins over the slew limit at SS after

@@ -110,9 +110,36 @@ proc drives_registers {net} {
   return 0
 }
 
+# Largest distance from a net's driver to any of its loads
+proc leaf_span {net} {
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getBBox]
+    }
+  }
+  if {$driver eq "NULL"} {
+    return -1
+  }
+  set span 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$driver xMin] + [$driver xMax]) / 2) +
+                          abs(([$box yMin] + [$box yMax]) / 2 - ([$driver yMin] + [$driver yMax]) / 2)}]
+      set span [expr {max($span, $distance)}]
+    }
+  }
+  return $span
+}
+
 # Hang each SRAM clock pin on the register leaf nearest to it, so that the macro is clocked
 # with the registers around it. Each pin takes a leaf of its own, because the macro clock pins
-# are heavy and four of them on one leaf clocked the macros 80 ps after the registers.
+# are heavy and four of them on one leaf clocked the macros 80 ps after the registers. A leaf
+# whose registers reach farther than SRAM_LEAF_SPAN um from its driver is passed over: on R27's
+# tree a track buffer's clock pin on a leaf with registers 32.7 um away gave them 72.3 ps of
+# clock slew at TT, against the 60 ps plan.
+set leaf_span_limit [ord::microns_to_dbu $::env(SRAM_LEAF_SPAN)]
 set used_leaves {}
 foreach item $macro_clock_pins {
   lassign $item iterm old_net
@@ -120,7 +147,7 @@ foreach item $macro_clock_pins {
   set best "NULL"
   set best_distance -1
   foreach net [tree_nets $old_net] {
-    if {![drives_registers $net] || [$net getName] in $used_leaves} {
+    if {![drives_registers $net] || [$net getName] in $used_leaves || [leaf_span $net] > $leaf_span_limit} {
       continue
     }
     foreach driver [$net getITerms] {

@@ -324,6 +324,11 @@ if {!$design_repair && $slew_count > 0} {
   read_routed_parasitics
   puts "ECO: $count slew drivers swapped to SLVT; [sta::max_slew_violation_count] slew violations left"
 }
+foreach clock {core_clk ring_clk} {
+  set count [vt_swap_clock_skew $clock $::env(CLOCK_SKEW_TARGET) $::env(CLOCK_SKEW_ROUNDS)]
+  incr eco_swaps $count
+  puts "ECO: $count clock tree buffers of $clock swapped to SLVT for the register skew"
+}
 if {$::env(ECO_STAGE_SPREAD) > 0} {
   set count [vt_swap_stage_balance $::env(ECO_STAGE_ROUNDS)]
   incr eco_swaps $count

@@ -210,3 +210,103 @@ proc vt_swap_stage_balance {rounds} {
   puts [format "Stage balance after the ECO: %s ps; spread %.1f ps" [format_stages $worst] $spread]
   return $swapped
 }
+
+# Clock skew on the routed wires, repaired without a wire change: tree buffers above the latest
+# registers of a clock go to their SLVT twins until the registers' spread at SS is within the target.
+# A round takes, above each register later than the earliest by more than the target, the highest
+# tree buffer whose registers all stay at least CLOCK_SKEW_STEP ps later than the earliest one, so the
+# swap moves no register ahead of it. A round that leaves setup under zero or hold under
+# ECO_HOLD_FLOOR at either corner is taken back. On R27's routed tree ring group 11 arrived 34.3 ps
+# after group 7, behind a balance buffer that the clock-tree stage had put in on its estimates.
+proc vt_swap_clock_skew {clock target rounds} {
+  set block [ord::get_db_block]
+  set swapped 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set arrival [dict create]
+    dict for {name port} [register_clocks] {
+      if {$port eq $clock} {
+        set pin [get_pins -of_objects [get_cells $name] -filter "name == CLK"]
+        dict set arrival $name [get_property $pin arrival_max_rise]
+      }
+    }
+    set least [tcl::mathfunc::min {*}[dict values $arrival]]
+    set most [tcl::mathfunc::max {*}[dict values $arrival]]
+    puts [format "Clock skew round %d on %s: registers from %.1f to %.1f ps, spread %.1f ps, target %.1f ps" \
+      $round $clock $least $most [expr {$most - $least}] $target]
+    if {$most - $least <= $target} {
+      break
+    }
+
+    # Earliest register under each tree cell, and each register's path up the tree
+    set earliest [dict create]
+    set paths [dict create]
+    dict for {name value} $arrival {
+      set net [[[$block findInst $name] findITerm CLK] getNet]
+      set path {}
+      while {$net ne "NULL"} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+          break
+        }
+        set cell [$driver getName]
+        lappend path $driver
+        if {![dict exists $earliest $cell] || $value < [dict get $earliest $cell]} {
+          dict set earliest $cell $value
+        }
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+      }
+      dict set paths $name $path
+    }
+
+    # The highest buffer above each late register that keeps its registers clear of the earliest
+    set chosen [dict create]
+    dict for {name value} $arrival {
+      if {$value <= $least + $target} {
+        continue
+      }
+      set pick ""
+      foreach driver [dict get $paths $name] {
+        if {[dict get $earliest [$driver getName]] < $least + $::env(CLOCK_SKEW_STEP)} {
+          break
+        }
+        if {[string match BUF* [[$driver getMaster] getName]] && [slvt_twin $driver] ne ""} {
+          set pick $driver
+        }
+      }
+      if {$pick ne ""} {
+        dict set chosen [$pick getName] $pick
+      }
+    }
+    if {[dict size $chosen] == 0} {
+      puts "Clock skew round $round on $clock: no buffer left to swap"
+      break
+    }
+    set undo {}
+    dict for {name driver} $chosen {
+      lappend undo [list $driver [[$driver getMaster] getName]]
+      swap_master $driver [slvt_twin $driver]
+    }
+    read_routed_parasitics
+    set setup [sta::worst_slack -corner slow -max]
+    set hold [hold_worst_slack]
+    if {$setup < 0 || $hold < $::env(ECO_HOLD_FLOOR)} {
+      foreach item $undo {
+        swap_master {*}$item
+      }
+      read_routed_parasitics
+      puts [format "Clock skew round %d on %s: %d buffers taken back, setup %.1f ps, hold %.1f ps" \
+        $round $clock [llength $undo] $setup $hold]
+      break
+    }
+    incr swapped [llength $undo]
+    puts [format "Clock skew round %d on %s: %d tree buffers to SLVT (%s), setup %.1f ps, hold %.1f ps" \
+      $round $clock [llength $undo] [join [dict keys $chosen] ", "] $setup $hold]
+  }
+  return $swapped
+}
