@@ -148,8 +148,21 @@ The targets report (``make targets``) missed the same two figures::
    SRAM clock slew, typical (60 ps)   53.7 ps at u_trk_buf1/u_ram/clk, 6 pins  PASS
    scan_en latest arrival, slow       1331.5 ps at u_cfg_ring/g_group[8].g_byte[6].group_q[5]$_DFF_P_/SE measured
 
-Not run on R27: the stage-slack, four-state and views checks as make
-targets (the stage balance above is the ECO stage's own figure), and a
-scan shift simulation on the final database. The scan shift simulation
-passed on R27's placed database (8 chains, 8,586 flops, all eight memory
-enables low in all 1,341 shift cycles, 80 spare flops off the chains).
+The project's other scripts were run by hand on R27's final database, and
+each passed:
+
+- ``make scan-shift``: ``SCAN SHIFT PASS: 8 chains, 8586 flops, 1341
+  cycles, 8 memory enables low throughout``, with the 80 spare flops off
+  the chains.
+- ``make four-state``: ``FOUR STATE PASS: no unknown on the control outputs
+  over 6578 cycles after reset``.
+- ``make stage-slack``: ``Spread of stage slack: 69.3 ps against 80 ps:
+  PASS``.
+- ``make check-views``: every port group of the SS and FF models within
+  15 ps of the database. The largest differences were +12.2 ps (hold of
+  ``score_valid`` at SS) and +10.8 ps (hold of ``score_err``).
+
+The structure check found nothing to list on the spare cells. An
+``[[allow]]`` entry for them (``constant_output``, ``spare_*``), tried once
+with ``--only structure`` on R27's database, failed with ``1 [[allow]]
+names that match no finding``, so the configuration carries none.

@@ -64,6 +64,9 @@ what = "unread_input"
 names = ["trk_data[72]", "trk_data[73]", "trk_data[74]", "trk_data[75]", "trk_data[76]", "trk_data[77]", "trk_data[78]", "trk_data[79]"]
 reason = "bits 79 to 72 of the track word are sent as zero and not read (Sora-BTAG interface, Track word)"
 
+# Spare cells need no entry: the structure check finds nothing on them, and an entry that matches
+# no finding fails it (runs record R27)
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
