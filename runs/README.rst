@@ -378,6 +378,24 @@ routed). A dash means the stage was not reached.
      - 0
      - 0 router violations
      - as R24
+   * - R26: memory enables in scan shift, func-mode equivalence with ``f0c7650`` (Yosys induction, record ``r26_r13_equivalence.rst``)
+     - ``fa8f28d``
+     - RTL proof
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 53,340 of 53,340 points proven
+   * - R27: closure trial, spares, clock gates at their registers, 20 ps hold and 25%/30% slew margins (``r27_closure_trial.rst``)
+     - ``fa8f28d``
+     - GDS, views, sign-off with ``--record`` (FAIL: clocks, faults)
+     - +27.4 routed
+     - 0
+     - +36.1 (SS), +13.1 (FF)
+     - 0
+     - 0 router violations
+     - 10,292 um2, 65.1%; stage spread 69.3 ps
 
 Build of record
 ===============
@@ -528,6 +546,24 @@ named. Where a row says so, the run was on a fresh clone with an empty
      - Time
      - CI_THREADS
      - Beside
+   * - ``53237a2``
+     - The commit of the closure rebuild R28 (spares, clock gates, margins,
+       memory enables in shift, planted faults). Fresh clone, empty HOME.
+     - 1,300 s (22 min)
+     - 3
+     - the 12-thread ``make signoff`` of R28
+   * - ``d5de7b3``
+     - Spares in the flow. Fresh clone, empty HOME. Failed: the floorplan
+       check counted the 80 spare flops as flops off the chains (8,586 of
+       8,666), fixed at ``52bf51e``.
+     - 1,098 s (18 min)
+     - 3
+     - the 12-thread detailed route of R27
+   * - ``52bf51e``
+     - The floorplan check's fix. Fresh clone, empty HOME.
+     - 938 s (16 min)
+     - 3
+     - the 12-thread detailed route of R27
    * - ``3168f44``
      - R24's clone report; later commits change only the README and the
        records. Fresh clone, empty HOME.
