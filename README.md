@@ -49,13 +49,16 @@ through GDS and the hand-off views, timing in both modes at all corners, the clo
 capacitance, equivalence with the RTL, the scan shift and four-state simulations on the final database,
 the recurrence stage balance, and `make signoff` in one piece with exit status 0.
 
-Open: the closure work on findings R13 to R20 of the Sora-BTAG design review is in progress, and none of it
-has been through a build yet. It holds the SRAM enables low during scan shift (R13), places clock gates
-before the tree and reports their clock slew (R14), repairs hold to at least +5 ps at FF and slew to
-0.29 ns (R15), adds spare cells (R16), judges the lock and the record in `make signoff` (R17), commits
-the LEF and Liberty as generated views and plants faults for the sign-off (R18), renews the layout
-pictures (R19) and budgets `scan_en` (R20). The run history, the CI runs and the flow's known weaknesses are kept
-in `runs/`.
+Open: the closure work on findings R13 to R20 of the Sora-BTAG design review. The RTL now holds the SRAM
+enables low during scan shift (R13, commit `fa8f28d`, proven equal to `f0c7650` in functional mode, runs
+record R26). The flow places clock gates at their registers before the tree (R14), repairs hold 20 ps clear
+and slew 30% inside the limit on the global routes (R15), spreads 640 spare cells before global placement
+(R16), judges the lock and the record in `make signoff` (R17), and carries ten planted faults and a views
+check (R18). The trial build R27 met hold (+13.1 ps at FF), slew, the stage balance (69.3 ps) and the
+clock-gate slew (33.4 ps), and missed the register clock slew (72.3 ps at TT) and the ring register skew
+(35.6 ps). Both are fixed in the flow at `f13698b`, and the closure rebuild R28 from a clean clone of
+`53237a2` has not finished at this commit. The run history, the CI runs and the flow's known weaknesses
+are kept in `runs/`.
 
 ## What you need
 
