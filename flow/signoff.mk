@@ -12,7 +12,7 @@ signoff-rebuild:
 	@echo "== clean rebuild of sora_btag, LANES=$(LANES)"
 	rm -rf $(SYNTH_WORK) $(FLOW_BUILD)
 	$(MAKE) synth
-	$(MAKE) gds views
+	$(MAKE) place gds views
 
 # Run the command and the project's scripts, and fail at the end if any of them failed. The command
 # compares the run's main figures with runs/signoff.csv (the record check).

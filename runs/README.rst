@@ -396,6 +396,15 @@ routed). A dash means the stage was not reached.
      - 0
      - 0 router violations
      - 10,292 um2, 65.1%; stage spread 69.3 ps
+   * - R28: closure rebuild, ``make signoff`` in one piece from a clean clone of ``53237a2`` beside the locked files (``r28_closure_rebuild.rst``)
+     - ``fa8f28d``
+     - GDS, views, sign-off (FAIL: clocks on spare-flop clock slew, faults; lock and record PASS)
+     - +36.2 (SS)
+     - 0
+     - +36.9 (SS), +11.4 (FF)
+     - 0
+     - 0 router violations
+     - 10,292 um2; stage spread 67.9 ps; slew 0.277 ns
 
 Build of record
 ===============

@@ -64,6 +64,66 @@ fence_stage_buffers
 detailed_placement
 check_placement -verbose
 
+# Clock each spare flop from the clock of the functional register nearest to it. The spares were
+# placed before global placement, with the clocks in turn, and on R28's tree the ring_clk spares far
+# from any ring register hung on one trunk net with a ring register, 66 ps of clock slew at TT.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return $net
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(ICG|BUF)} [[$driver getMaster] getName]]} {
+      return "NULL"
+    }
+    set net [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+  return "NULL"
+}
+set registers {}
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set point [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+    lappend spare_flops $point
+  } else {
+    lappend registers $point
+  }
+}
+set spare_clocks [dict create]
+foreach point $spare_flops {
+  lassign $point spare x y
+  set nearest "NULL"
+  set best -1
+  foreach register $registers {
+    set distance [expr {abs([lindex $register 1] - $x) + abs([lindex $register 2] - $y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set nearest [lindex $register 0]
+    }
+  }
+  set root [clock_root [[$nearest findITerm CLK] getNet]]
+  if {$root eq "NULL"} {
+    fail "no clock port above [$nearest getName]"
+  }
+  set clock_pin [$spare findITerm CLK]
+  if {[$clock_pin getNet] ne $root} {
+    $clock_pin disconnect
+    $clock_pin connect $root
+  }
+  dict incr spare_clocks [$root getName]
+}
+puts "Spare flops by the clock of their nearest register: [join [lmap {name count} $spare_clocks {format "%d on %s" $count $name}] ", "]"
+
 # Build the trees with clock wires estimated on M5
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
