@@ -7,36 +7,40 @@ across the block in two register stages. It is one flat ASAP7 block, `sora_btag`
 closed at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). It is built with 4 lanes, so it takes one event
 every 400 core cycles.
 
-<img src="runs/route_r24.png" width="600" alt="Routed layout of run R24, 192.780 x 99.360 um">
-
-*Routed layout of run R24 (final database with fill), 192.780 x 99.360 um.*
-
 ## Status
 
-The block is not signed off. The figures below come from run R24, the build of record: `make signoff`
-from a clean clone of commit `ab9b6fe`, with the RTL frozen at `f0c7650`. R25 repeated it figure for figure
-from commit `3168f44`. The sign-off command gave SIGNOFF OPEN on R24. All 26 of its checks that apply pass,
-and only its two bench goals were open, because the limits of that commit stated them at the 8-lane
-figures. The measured figures meet the 4-lane bounds below.
+The block is not signed off. The newest full build is R28: `make signoff` in one piece from a clean clone
+of commit `53237a2` beside the locked limits, RTL at `fa8f28d`. Its sign-off command gave SIGNOFF FAIL.
+28 checks pass, lock and record among them, and two fail. The clocks check finds 8 register clock pins over
+the 60 ps slew plan at TT (65.955 ps at a spare flop on `ring_clk`), and the faults check cannot judge one
+planted fault because its command, the targets report, fails on the same slew. The fix, clocking each spare
+flop from its nearest register's clock, is in the flow since `7d7f230` and has not been through a full
+build. Figures below are R28's where the row says so, and R24's (the last build signed off OPEN, at
+`ab9b6fe` under the earlier 8-lane goals) otherwise.
+
+<img src="runs/r28_routing.png" width="600" alt="Routed signal layers of run R28">
+
+*Routed signal layers of run R28, 192.780 x 99.360 um. Placement by unit and the clock tree are in
+`runs/r28_placement.png` and `runs/r28_clock_tree.png`.*
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +17.41 ps (an output port), +49.5 ps register to register, TNS 0 (`func`); +5,170 ps (`shift`) | R24 sign-off |
-| Hold | no violation at any corner, both modes | +1.45 ps at FF, +13.59 ps at TT, +22.60 ps at SS | R24 sign-off |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +36.2 ps, TNS 0 (`func`); +5,127 ps (`shift`) | R28 sign-off |
+| Hold | at least +5 ps at FF, both modes (review R15) | +11.4 ps at FF, +24.4 ps at TT, +36.9 ps at SS | R28 sign-off |
 | Throughput | 96 steps per 400-cycle event period at 4 lanes (48 per 200 cycles) | 48 steps per 200 cycles | R24 bench, `test=workload` |
 | Event latency | at most 840 cycles at 4 lanes (440 at 8) | 803 cycles | R24 bench, every run |
 | Recurrence read to write-back | at most 16 cycles | 9 cycles at 4 lanes (7 at 8), by schedule and assertion | R24 bench |
-| Recurrence stage balance | within 80 ps | spread 69.6 ps on the final database | R24 stage-slack report |
+| Recurrence stage balance | within 80 ps | spread 67.9 ps after the ECO stage's Vt swaps | R28 ECO stage |
 | Placed instances | about 50,000 (estimate) | 68,336 at placement, taps and macros included | R24 |
 | Lane count | 8, or 4 if over | 4, by the lane rule of design review finding R10 | R02 |
 | Outline | 2:1, 52% at the start | die 192.780 x 99.360 um, core 188.460 x 94.230 um, 52.6% at the start, 62.1% final | R24 |
 | SLVT share | at most 35% of cells | 18.7% of 72,454 cells | R24 targets report |
 | Scan | full scan, 8 chains, 100 MHz shift | 5 core chains of 972 and 973 flops, 3 ring chains of 1,241 (8,586 flops); the shift simulation passes on the final netlist | R24 |
-| Clock trees | register skew 30 ps; clock slew 60 ps at TT | skew 24.2 ps (`core_clk`) and 27.4 ps (`ring_clk`) at SS; clock slew 54.1 ps at register pins | R24 |
-| Slew, capacitance | 0.32 ns; Liberty limits | no pin over at any corner, worst slew 0.3191 ns at SS | R24 sign-off |
+| Clock trees | register skew 30 ps; clock slew 60 ps at TT | skew 24.1 ps (`core_clk`) and 28.0 ps (`ring_clk`) at SS; clock slew 65.955 ps at 8 register pins, a miss | R28 |
+| Slew, capacitance | 0.29 ns routed at SS (review R15); Liberty limits | worst 0.277 ns at SS, no pin over | R28 sign-off |
 | Routing | signals on M1 to M7, no violation | 0 router violations, 0 global-route overflow; the routing check and the kit's deck pass | R24 |
-| IR drop | at most 3% per rail | 1.84% (`VDD`), 2.36% (`VSS`) | R24 sign-off |
-| Power | reported | 45.20 mW on the workload at TT | R24 sign-off |
+| IR drop | at most 3% per rail | 2.36% on the worst rail | R28 sign-off |
+| Power | reported | 45.60 mW on the workload at TT | R28 sign-off |
 | RTL against final netlist | equal | the rtl check passes (469 of 26,770 compare points rest on 20,000 random cycles) | R24 sign-off |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 93.3% and 95% | R24 sign-off |
 
@@ -49,16 +53,15 @@ through GDS and the hand-off views, timing in both modes at all corners, the clo
 capacitance, equivalence with the RTL, the scan shift and four-state simulations on the final database,
 the recurrence stage balance, and `make signoff` in one piece with exit status 0.
 
-Open: the closure work on findings R13 to R20 of the Sora-BTAG design review. The RTL now holds the SRAM
-enables low during scan shift (R13, commit `fa8f28d`, proven equal to `f0c7650` in functional mode, runs
-record R26). The flow places clock gates at their registers before the tree (R14), repairs hold 20 ps clear
-and slew 30% inside the limit on the global routes (R15), spreads 640 spare cells before global placement
-(R16), judges the lock and the record in `make signoff` (R17), and carries ten planted faults and a views
-check (R18). The trial build R27 met hold (+13.1 ps at FF), slew, the stage balance (69.3 ps) and the
-clock-gate slew (33.4 ps), and missed the register clock slew (72.3 ps at TT) and the ring register skew
-(35.6 ps). Both are fixed in the flow at `f13698b`, and the closure rebuild R28 from a clean clone of
-`53237a2` has not finished at this commit. The run history, the CI runs and the flow's known weaknesses
-are kept in `runs/`.
+Open: the closure of findings R13 to R20 of the Sora-BTAG design review. Done and built in R28: the SRAM
+enables held low during scan shift (R13, commit `fa8f28d`, proven equal to `f0c7650` in functional mode,
+runs record R26), clock gates placed at their registers (R14, clock-gate slew 33.4 ps at TT in R27), hold
+and slew margins (R15), 640 spare cells (R16), lock and record judged in `make signoff` (R17, both PASS in
+R28), ten planted faults and a views check (R18), the layout pictures (R19) and the `scan_en` arrival in
+the targets report (R20). Still open: the register clock slew miss above, the faults check's one unjudged
+fault, the rebuilt check (the LEF and both Liberty models from R28 are committed in `views/` since
+`55dcc21`, and no build has compared them yet), and a release build. The run history, the CI runs and the
+flow's known weaknesses are kept in `runs/`.
 
 ## What you need
 
