@@ -168,7 +168,7 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
      - scan shift simulation on the final netlist, which fails if any SRAM
        enable is high in a shift cycle and must be seen to fail on R24's
        netlist
-     - open: release build, not yet run
+     - closed: the scan shift simulation fails on R25's final database (all four enable groups high or unknown in shift) and passes on R27's (eight enables low in all 1,341 shift cycles); functional mode proven equal to ``f0c7650`` (runs record R26)
    * - R14
      - The clock gate ``u_gate/u_curve_gate/u_icg`` sits 101.8 um from its
        tree driver, with 82.0 to 100.4 ps of clock slew at SS on its clock
@@ -180,7 +180,7 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        measures clock slew on every clock-gate and SRAM clock pin as well
        as on registers.
      - targets report of the release build
-     - open: release build, not yet run
+     - partly closed: clock-gate slew 33.4 ps at TT in R27's targets report, with every gate moved to its registers; the register clock slew at TT still misses in R28 (65.955 ps at spare flops), fixed in the flow since ``7d7f230`` and not yet built
    * - R15
      - R24 signs off with hold +1.45 ps at FF (track input to a
        track-buffer data pin) and a worst slew of 0.3191 ns against
@@ -191,7 +191,7 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        modes at sign-off, and repairs slew with a 10% margin, to at most
        0.29 ns routed at SS.
      - sign-off figures of the release build
-     - open: release build, not yet run
+     - closed: R28 signs off hold at +11.4 ps at FF in both modes and a worst slew of 0.277 ns at SS
    * - R16
      - The layout holds no unused gates, so a functional fix after release
        must change the base layers.
@@ -202,7 +202,7 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        them with a reason.
      - placement report of the release build (count and spread of the
        spares)
-     - open: release build, not yet run
+     - closed in R27 and R28: 640 spares (0.96%), every core point within 28.4 um of a spare flop (R27 placement report); the structure check finds nothing to list, and an ``[[allow]]`` entry for them fails as matching no finding
    * - R17
      - Every ``make signoff`` ran from a clone without the locked files
        beside it (lock N/A) and with ``--record`` (record N/A), so no
@@ -214,7 +214,7 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        accepted change. The release build runs where the locked files are
        beside the clone.
      - lock and record PASS in the release build
-     - open: release build, not yet run
+     - closed: lock and record PASS in R28, ``make signoff`` from a clean clone beside the locked files
    * - R18
      - A change to the pin placement or the views script would alter the
        LEF or Liberty that integration uses with no check failing. The
@@ -226,7 +226,7 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        input for each of the project's own scripts and undo the fixes of
        R2, R4, R5, R6 and R13.
      - rebuilt and faults PASS in the release build
-     - open: release build, not yet run
+     - partly closed: faults 9 of 10 in R28 (``slvt_share`` unjudged while the targets report fails); views committed from R28 with ``[[rebuilt]]`` entries at ``55dcc21``, not yet compared by a build
    * - R19
      - The README runs to several pages of CI and run history, and the
        routed picture is one solid layer colour, so neither the units'
@@ -236,7 +236,7 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        placement coloured by unit, of the clock tree and of the routed
        signal layers, each naming its run.
      - README of the release, with pictures from the release build
-     - open: release build, not yet run
+     - closed: README of the hand-off form and the three pictures of R28 in ``runs/``
    * - R20
      - ``scan_en`` reaches 8,586 scan flops and the clock gates, but it is
        held by case analysis in both sign-off modes and is false in the
@@ -246,4 +246,4 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        at SS, and the integration notes give its budget against the shift
        clock.
      - targets report and the Sora-BTAG integration notes, Scan
-     - open: release build, not yet run
+     - closed: the targets report gives the ``scan_en`` arrival (1,331.5 ps at SS in R27), and the integration notes budget it against the shift clock
