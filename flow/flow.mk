@@ -60,6 +60,11 @@ export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_L
 export SPARE_CELLS = INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L \
   NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AO22x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
 export SPARE_CLOCKS = core_clk ring_clk
+# The tree stage gives each spare flop the clock that most registers within this many um of it take
+export SPARE_CLOCK_RADIUS ?= 10
+# Spares of this clock take its ungated tree; those of the other clock take the net of their nearest
+# register of that clock, a ring group's gated clock in practice
+export SPARE_FREE_CLOCK = core_clk
 
 # Placement
 export PLACE_DENSITY ?= 0.62

@@ -64,9 +64,12 @@ fence_stage_buffers
 detailed_placement
 check_placement -verbose
 
-# Clock each spare flop from the clock of the functional register nearest to it. The spares were
-# placed before global placement, with the clocks in turn, and on R28's tree the ring_clk spares far
-# from any ring register hung on one trunk net with a ring register, 66 ps of clock slew at TT.
+# Clock each spare flop from the clock that most functional registers within SPARE_CLOCK_RADIUS um
+# of it take, so that the tree reaches it on a leaf among registers. The spares were placed before
+# global placement with the clocks in turn. On R28's tree the ring_clk spares far from the ring's
+# registers hung on the second-level ring nets (68 to 82 um from their drivers), 66 ps of clock slew
+# at TT. Taking the nearest register's clock alone still left 20 spares beside lone ring registers
+# on such nets.
 proc clock_root {net} {
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
@@ -92,37 +95,57 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set point [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
-    lappend spare_flops $point
+    lappend spare_flops [list $inst $x $y]
   } else {
-    lappend registers $point
+    set net [[$inst findITerm CLK] getNet]
+    set root [clock_root $net]
+    if {$root eq "NULL"} {
+      fail "no clock port above [$inst getName]"
+    }
+    lappend registers [list $root $x $y $net]
   }
 }
+set radius [ord::microns_to_dbu $::env(SPARE_CLOCK_RADIUS)]
 set spare_clocks [dict create]
 foreach point $spare_flops {
   lassign $point spare x y
-  set nearest "NULL"
-  set best -1
+  set votes [dict create]
+  set nearest [dict create]
   foreach register $registers {
-    set distance [expr {abs([lindex $register 1] - $x) + abs([lindex $register 2] - $y)}]
-    if {$best < 0 || $distance < $best} {
-      set best $distance
-      set nearest [lindex $register 0]
+    lassign $register root register_x register_y net
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$distance <= $radius} {
+      dict incr votes $root
+    }
+    if {![dict exists $nearest $root] || $distance < [lindex [dict get $nearest $root] 0]} {
+      dict set nearest $root [list $distance $net]
     }
   }
-  set root [clock_root [[$nearest findITerm CLK] getNet]]
-  if {$root eq "NULL"} {
-    fail "no clock port above [$nearest getName]"
-  }
   set clock_pin [$spare findITerm CLK]
-  if {[$clock_pin getNet] ne $root} {
+  set root [clock_root [$clock_pin getNet]]
+  set best 0
+  dict for {candidate count} $votes {
+    if {$count > $best} {
+      set best $count
+      set root $candidate
+    }
+  }
+  # A ring spare goes on the clock net of its nearest ring register, since nearly every ring
+  # register sits behind a group's clock gate and the ring's ungated tree has only trunk nets
+  set target $root
+  if {[$root getName] ne $::env(SPARE_FREE_CLOCK)} {
+    set target [lindex [dict get $nearest $root] 1]
+  }
+  if {[$clock_pin getNet] ne $target} {
     $clock_pin disconnect
-    $clock_pin connect $root
+    $clock_pin connect $target
   }
   dict incr spare_clocks [$root getName]
 }
-puts "Spare flops by the clock of their nearest register: [join [lmap {name count} $spare_clocks {format "%d on %s" $count $name}] ", "]"
+puts "Spare flops by the clock of the registers around them: [join [lmap {name count} $spare_clocks {format "%d on %s" $count $name}] ", "]"
 
 # Build the trees with clock wires estimated on M5
 set_wire_rc -clock -layer M5
