@@ -180,7 +180,7 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        measures clock slew on every clock-gate and SRAM clock pin as well
        as on registers.
      - targets report of the release build
-     - partly closed: clock-gate slew 33.4 ps at TT in R27's targets report, with every gate moved to its registers; the register clock slew at TT still misses in R28 (65.955 ps at spare flops), fixed in the flow since ``7d7f230`` and not yet built
+     - partly closed: clock-gate slew 33.4 ps at TT in R27's targets report, with every gate moved to its registers; the register clock slew at TT still misses in R28 (65.955 ps at spare flops), fixed in the flow since ``2f54245`` and tried on the clock-tree stage only; R28's targets report gives 34.9 ps at clock gates and 43.3 ps at SRAM clock pins
    * - R15
      - R24 signs off with hold +1.45 ps at FF (track input to a
        track-buffer data pin) and a worst slew of 0.3191 ns against

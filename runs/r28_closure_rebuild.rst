@@ -67,8 +67,8 @@ Figures
    * - Cell area, die
      - 10,292 um2, 19,154.6 um2
      - die at most 19,155 um2
-   * - Wall time to the end of the sign-off command
-     - about 2 h 50 min
+   * - Wall time of ``make signoff``, exit status
+     - 11,203 s (3 h 7 min), 2; peak memory 25.5 GB
      -
 
 Cause of the miss
@@ -87,14 +87,48 @@ the targets report, fails on this clock slew without the fault.
 Fix for the next rebuild
 ------------------------
 
-The tree stage now clocks each spare flop from the clock of the functional
-register nearest to it, before the tree is built. Run alone on R28's clone
-database it put 60 spares on ``core_clk`` and 20 on ``ring_clk``, and the
-clock pins farther than 45 um from their tree driver fell from 22 to 12.
-The routed clock slew of that tree was not measured. ``make signoff`` also
-builds the placement report now, which R28 did not, so the spare count and
-spread come from the rebuild itself (R27 gave 640 spares, 0.96%, every
-core point within 28.4 um of a spare flop).
+The tree stage now clocks each spare flop, before the tree is built, from
+the clock that most registers within 10 um of it take. A spare that falls
+to ``ring_clk`` goes on the clock net of its nearest ring register, because
+nearly every ring register sits behind a group's clock gate and the ring's
+ungated tree consists of trunk nets only. A first form of the fix (the
+nearest register's clock, commit ``7d7f230``) still left 20 ring spares on
+first-level ring nets when run on R28's clone database. The second form
+(``2f54245``), run the same way, put 57 spares on ``core_clk`` and 23 on
+``ring_clk``. It took the clock pins farther than 45 um from their driver
+from 22 to 3, all of which the stage then moved, and the clock nets with a
+register farther than 40 um from their driver from 5 to 1 (a three-register
+leaf of the input unit, as in R28). The routed clock slew of that tree was
+not measured, since that needs a full rebuild. The ring spares are clocked
+through a group gate, so they toggle only while their group loads. A later
+change that needs a free-running ring flop must hang a spare on the ring's
+ungated tree as part of that change.
 
-The project's own scripts ran after the command; their results are added
-below when they have finished.
+``make signoff`` also builds the placement report now, which R28 did not,
+so the spare count and spread come from the rebuild itself (R27 gave 640
+spares, 0.96%, every core point within 28.4 um of a spare flop).
+
+The project's scripts
+---------------------
+
+- ``make scan-shift``: ``SCAN SHIFT PASS: 8 chains, 8586 flops, 1341
+  cycles, 8 memory enables low throughout``.
+- ``make four-state``: ``FOUR STATE PASS: no unknown on the control outputs
+  over 6578 cycles after reset``.
+- ``make stage-slack``: ``Spread of stage slack: 67.9 ps against 80 ps:
+  PASS``.
+- ``make targets``: 1 missed, the register clock slew. Excerpt::
+
+     SLVT share (at most 35%)           17.5% of 77423 cells                     PASS
+     core_clk register skew, slow (30 ps) 24.1 ps                                  PASS
+     ring_clk register skew, slow (30 ps) 28.0 ps                                  PASS
+     register clock slew, typical (60 ps) 66.0 ps at spare_7_1_8/CLK, 8666 pins    FAIL
+     clock gate slew, typical (60 ps)   34.9 ps at u_recur/u_state_gate/u_icg/CLK, 37 pins PASS
+     SRAM clock slew, typical (60 ps)   43.3 ps at u_trk_buf1/u_ram/clk, 6 pins  PASS
+     scan_en latest arrival, slow       1335.3 ps at u_cfg_ring/g_group[0].g_byte[29].group_q[1]$_DFF_P_/SE measured
+
+- ``make check-views``: ``PASS: every port group within 15 ps at slow and
+  fast``.
+
+``make signoff`` exited with status 2 after 11,203 s, on the sign-off
+verdict and the targets report.

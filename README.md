@@ -14,8 +14,8 @@ of commit `53237a2` beside the locked limits, RTL at `fa8f28d`. Its sign-off com
 28 checks pass, lock and record among them, and two fail. The clocks check finds 8 register clock pins over
 the 60 ps slew plan at TT (65.955 ps at a spare flop on `ring_clk`), and the faults check cannot judge one
 planted fault because its command, the targets report, fails on the same slew. The fix, clocking each spare
-flop from its nearest register's clock, is in the flow since `7d7f230` and has not been through a full
-build. Figures below are R28's where the row says so, and R24's (the last build signed off OPEN, at
+flop from the clock of the registers around it, is in the flow since `2f54245` and has been tried on
+the clock-tree stage only, not through a full build. Figures below are R28's where the row says so, and R24's (the last build signed off OPEN, at
 `ab9b6fe` under the earlier 8-lane goals) otherwise.
 
 <img src="runs/r28_routing.png" width="600" alt="Routed signal layers of run R28">
@@ -34,9 +34,9 @@ build. Figures below are R28's where the row says so, and R24's (the last build 
 | Placed instances | about 50,000 (estimate) | 68,336 at placement, taps and macros included | R24 |
 | Lane count | 8, or 4 if over | 4, by the lane rule of design review finding R10 | R02 |
 | Outline | 2:1, 52% at the start | die 192.780 x 99.360 um, core 188.460 x 94.230 um, 52.6% at the start, 62.1% final | R24 |
-| SLVT share | at most 35% of cells | 18.7% of 72,454 cells | R24 targets report |
+| SLVT share | at most 35% of cells | 17.5% of 77,423 cells | R28 targets report |
 | Scan | full scan, 8 chains, 100 MHz shift | 5 core chains of 972 and 973 flops, 3 ring chains of 1,241 (8,586 flops); the shift simulation passes on the final netlist | R24 |
-| Clock trees | register skew 30 ps; clock slew 60 ps at TT | skew 24.1 ps (`core_clk`) and 28.0 ps (`ring_clk`) at SS; clock slew 65.955 ps at 8 register pins, a miss | R28 |
+| Clock trees | register skew 30 ps; clock slew 60 ps at TT | skew 24.1 ps (`core_clk`) and 28.0 ps (`ring_clk`) at SS; clock slew 66.0 ps at 8 register pins (a miss), 34.9 ps at clock gates, 43.3 ps at SRAM pins | R28 targets report |
 | Slew, capacitance | 0.29 ns routed at SS (review R15); Liberty limits | worst 0.277 ns at SS, no pin over | R28 sign-off |
 | Routing | signals on M1 to M7, no violation | 0 router violations, 0 global-route overflow; the routing check and the kit's deck pass | R24 |
 | IR drop | at most 3% per rail | 2.36% on the worst rail | R28 sign-off |
