@@ -378,15 +378,15 @@ rail, not only the figure of R24, because a rebuild can move it.
 Hold margin for flat timing
 ===========================
 
-R24's worst hold slack is +1.45 ps at FF in both modes, from
-``u_trk_in/cap_word[26]`` to ``u_trk_buf0/u_ram/wd_in[26]``, a data pin of a
-track-buffer SRAM whose timing is typical-only. It is +13.59 ps at TT and
-+22.60 ps at SS. Timed flat at the chip level, the block's hold paths can
-read a few ps worse than in the block's own sign-off, so R24 leaves you
-almost no margin, and a hold miss of a few ps inside the block is to be
-expected with its views. The block's routes are fixed, so such a miss must
-not be repaired from the chip level. The next rebuild repairs hold to at
-least +5 ps at FF in both modes (Sora-BTAG design review, finding R15).
+R28's worst hold slack is +11.4 ps at FF in both modes, from
+``u_trk_in/cap_word[14]`` to ``u_trk_buf1/u_ram/wd_in[14]``, a data pin of
+a track-buffer SRAM whose timing is typical-only. It is +24.4 ps at TT and
++36.9 ps at SS. The flow repairs hold 20 ps clear on the global routes so
+that at least +5 ps is left at FF after routing (Sora-BTAG design review,
+finding R15). Timed flat at the chip level, the block's hold paths can read
+4 to 6 ps worse than in the block's own sign-off, which this margin covers.
+The block's routes are fixed, so a hold miss inside the block must not be
+repaired from the chip level.
 
 The input hold constraints in the Liberty views are large (for example
 132.9 ps on ``trk_valid`` at SS in R24) because they are measured from the
@@ -461,9 +461,9 @@ case analysis in both sign-off modes, so sign-off does not time it
 enable of every scan flop and every clock gate. Give it the budget of every
 port in shift mode: it must reach the pin no later than 4 ns after the
 shift clock edge that launches it, counted from the mean clock arrival at
-the registers. The block's own tree then takes at most 1,198 ps at
-SS to its farthest scan enable pin (targets report on the R25 database, before the
-SRAM enable gates of design review R13 joined the tree), which must fit in the
+the registers. The block's own tree then takes at most 1,335 ps at
+SS to its farthest scan enable pin (targets report of R28, with the SRAM
+enable gates of design review R13 on the tree), which must fit in the
 6 ns that remain of the 10 ns shift period, less the flop's setup.
 
 In R24 the chip and write enables of the four SRAMs are driven by flops
