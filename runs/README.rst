@@ -555,6 +555,12 @@ named. Where a row says so, the run was on a fresh clone with an empty
      - Time
      - CI_THREADS
      - Beside
+   * - ``6d9b8c0``
+     - The spare-clock fix of the tree stage and R28's records; later
+       commits change only the records. Fresh clone, empty HOME.
+     - 1,088 s (18 min)
+     - 3
+     - nothing else
    * - ``53237a2``
      - The commit of the closure rebuild R28 (spares, clock gates, margins,
        memory enables in shift, planted faults). Fresh clone, empty HOME.
