@@ -110,11 +110,13 @@ if {[info exists ::flow_timing] && $::flow_timing} {
 }
 
 # Ring activity flag
-# The flag crosses into the core through a two-flop synchronizer. The core waits 32 cycles after the
-# synchronized flag falls, which covers this 10 ns bound, so the crossing needs no hold check.
+# The flag crosses into the core through a two-flop synchronizer. Bound the path to the first flop to
+# 2 ns, because the 50 ns wait after a load and the 48-cycle minimum core reset count this delay on top
+# of the 32-cycle guard. The guard covers the crossing, so it needs no hold check.
+set ring_flag_bound 2000
 set ring_flag [get_cells -hierarchical *u_cfg_ring/ring_active*]
 set ring_flag_sync [get_pins -hierarchical *u_ring_flag_sync/meta*/D]
-set_max_delay $ring_period -ignore_clock_latency -from $ring_flag -to $ring_flag_sync
+set_max_delay $ring_flag_bound -ignore_clock_latency -from $ring_flag -to $ring_flag_sync
 set_false_path -hold -from $ring_flag -to $ring_flag_sync
 
 # Static configuration

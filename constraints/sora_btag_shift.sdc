@@ -77,10 +77,11 @@ if {[info exists ::flow_timing] && $::flow_timing} {
 
 # Ring activity flag
 # The flag crosses into the core through a two-flop synchronizer. During shift the synchronizer takes its
-# scan input, so the functional crossing keeps the bound of the functional mode and no hold check.
+# scan input, so the functional crossing keeps the 2 ns bound of the functional mode and no hold check.
+set ring_flag_bound 2000
 set ring_flag [get_cells -hierarchical *u_cfg_ring/ring_active*]
 set ring_flag_sync [get_pins -hierarchical *u_ring_flag_sync/meta*/D]
-set_max_delay $ring_period -ignore_clock_latency -from $ring_flag -to $ring_flag_sync
+set_max_delay $ring_flag_bound -ignore_clock_latency -from $ring_flag -to $ring_flag_sync
 set_false_path -hold -from $ring_flag -to $ring_flag_sync
 
 # Static configuration

@@ -54,10 +54,23 @@ four-state-bad:
 STAGE_DB ?= $(FLOW_BUILD)/3_place.odb
 TARGETS_DB ?= $(FLOW_BUILD)/6_final.odb
 
-.PHONY: stage-slack targets
+STAGE_LIST ?= $(FLOW_SCRIPT_DIR)/stages.tcl
+
+.PHONY: stage-slack stage-slack-bad targets
 
 stage-slack:
-	STAGE_DB=$(STAGE_DB) $(OPENROAD_RUN) $(FLOW_SCRIPT_DIR)/report_stages.tcl
+	STAGE_DB=$(STAGE_DB) STAGE_LIST=$(STAGE_LIST) $(OPENROAD_RUN) $(FLOW_SCRIPT_DIR)/report_stages.tcl
+
+# The report must stop on a stage list that leaves out registers of the two units
+stage-slack-bad:
+	@mkdir -p $(CHECKS_WORK)
+	@echo "== stage slack with the product flag and the word hold register left out (must fail)"
+	@STAGE_DB=$(STAGE_DB) STAGE_LIST=$(CURDIR)/tests/stages_missing.tcl BUILD_DIR=$(CHECKS_WORK)/stage_slack_bad \
+	  $(OPENROAD_RUN) $(FLOW_SCRIPT_DIR)/report_stages.tcl > $(CHECKS_WORK)/stage_slack_bad.log 2>&1 \
+	  && { echo "FAIL: the report passed an incomplete stage list"; exit 1; } || true
+	@grep -E "^(Stage list|  in no stage|FAIL)" $(CHECKS_WORK)/stage_slack_bad.log | head -8
+	@grep -q "^FAIL: stage list: 36 registers of the recurrent and gate units match no stage" $(CHECKS_WORK)/stage_slack_bad.log
+	@echo "PASS: the stage-slack report rejected the incomplete list"
 
 targets:
 	TARGETS_DB=$(TARGETS_DB) $(OPENROAD_RUN) $(FLOW_SCRIPT_DIR)/report_targets.tcl

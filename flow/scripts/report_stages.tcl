@@ -13,7 +13,7 @@ if {$::clock_tree_built} {
 read_parasitics_of $::env(STAGE_DB)
 
 # Collect the end pins of each stage
-source $::env(FLOW_SCRIPTS)/stages.tcl
+source $::env(STAGE_LIST)
 set end_pins [recurrence_stage_pins]
 
 # Take the worst setup slack at the slow corner over each stage's end pins
