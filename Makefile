@@ -15,12 +15,13 @@ include flow/synth.mk
 include flow/flow.mk
 include flow/checks.mk
 
-.PHONY: help model-test cases bench ci-signoff ci-early check-floorplan ci signoff clean
+.PHONY: help model-test cases bench bench-flag-bad ci-signoff ci-early check-floorplan ci signoff clean
 
 help:
 	@echo "make model-test      unit tests of the NumPy model"
 	@echo "make cases           regenerate the bench vectors in tests/cases"
 	@echo "make bench           build and run every bench run in Verilator"
+	@echo "make bench-flag-bad  ring flag runs with a 10 ns flag delay, passes if each run fails"
 	@echo "make synth           ORFS synthesis (LANES=$(LANES))"
 	@echo "make gpl             own stages through global placement"
 	@echo "make place           own stages through detailed placement"
@@ -37,6 +38,10 @@ cases:
 bench:
 	tests/run_bench.sh
 
+# Delay the flag by one ring period, which each flag run must catch
+bench-flag-bad:
+	tests/run_bench.sh --flag-bad 10.0
+
 # Sign-off groups that need only the sources
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
@@ -50,7 +55,8 @@ check-floorplan:
 # The function checks and the flow through global placement run side by side
 ci:
 	$(MAKE) -j2 ci-signoff gpl
-	$(MAKE) ci-early check-floorplan check-floorplan-bad
+	$(MAKE) ci-early check-floorplan check-floorplan-bad bench-flag-bad
+	$(MAKE) stage-slack-bad STAGE_DB=$(PLACE_EARLY_DB)
 
 clean:
 	rm -rf build/*

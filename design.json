@@ -44,7 +44,9 @@
       "+test=empty_jet",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=flag_guard +flag_delay_ns=2.0",
+      "+test=flag_reset +flag_delay_ns=2.0"
     ]
   },
   "spec": "doc/specification.rst",

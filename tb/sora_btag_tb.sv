@@ -20,6 +20,7 @@ module sora_btag_tb;
   localparam logic [3:0] LOAD = 4'd6;
   localparam logic [3:0] SYNC = 4'd7;
   localparam logic [3:0] END = 4'd8;
+  localparam logic [3:0] CLOCK = 4'd9;
 
   // Ports
   logic         core_clk;
@@ -67,6 +68,8 @@ module sora_btag_tb;
   int           seed;
   real          period_ns;
   real          ring_phase_ns;
+  int           ring_fraction;
+  real          flag_delay_ns;
 
   // Progress and results
   int  failures;
@@ -112,9 +115,18 @@ module sora_btag_tb;
   bit  load_driving;
   int  load_pointer;
   int  load_left;
+  int  load_count;
   int  load_pending_offset;
   int  load_pending_count;
+  real load_request_ns;
   int  ring_shifts;
+  real ring_reset_lag_ns;
+  bit  ring_hold;
+  bit  hold_low_seen;
+  real last_shift_ns;
+  bit  gap_report;
+  int  core_reset_end;
+  bit  reset_report;
 
   function automatic void fail(string text);
     failures++;
@@ -192,18 +204,30 @@ module sora_btag_tb;
     load_pending = 1'b0;
     load_active = 1'b0;
     load_driving = 1'b0;
+    load_request_ns = 0.0;
+    load_count = 0;
     ring_shifts = 0;
+    ring_reset_lag_ns = 0.0;
+    ring_hold = 1'b0;
+    hold_low_seen = 1'b0;
+    last_shift_ns = 0.0;
+    gap_report = 1'b0;
+    core_reset_end = 0;
+    reset_report = 1'b0;
+    ring_fraction = 0;
     for (int i = 0; i < 8; i++) pin_low[i] = 1'b1;
     for (int i = 0; i < 4; i++) bus_history[i] = '0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    if (!$value$plusargs("flag_delay_ns=%f", flag_delay_ns)) flag_delay_ns = 0.0;
     void'($urandom(seed * 7919 + test_name.len()));
     stem = $sformatf("tests/cases/%s_%0d", test_name, seed);
     for (int i = 0; i < RECORDS; i++) records[i] = '0;
     $readmemh({stem, ".hex"}, records);
     $readmemh({stem, "_ring.hex"}, ring_entries);
     for (int i = 0; i < RECORDS; i++) begin
+      if (records[i][127:124] == CLOCK) ring_fraction = int'(records[i][31:0]);
       if (records[i][127:124] == END) begin
         end_vcycle = int'(records[i][123:92]);
         break;
@@ -213,20 +237,27 @@ module sora_btag_tb;
       $display("no vectors for run %s seed %0d", test_name, seed);
       $display("BENCH FAIL");
       $finish;
+    end else if (flag_delay_ns < 0.0 || ring_fraction >= 1000) begin
+      $display("flag delay %0.3f ns or ring edge fraction %0d out of range", flag_delay_ns, ring_fraction);
+      $display("BENCH FAIL");
+      $finish;
     end else begin
       start_clocks();
     end
   end
 
-  // Start both clocks, the ring clock at a random phase that keeps its edges off the core edges
+  // Start both clocks, the ring clock at a random phase that keeps its edges off the core edges.
+  // A flag delay moves the ring clock, the ring reset pin and each load start that much later than the
+  // bench's own ring timeline, which delays the flag at the synchronizer without reaching inside dut.
   task automatic start_clocks();
     int whole;
     int fraction;
     whole = 1 + $urandom_range(8);
     fraction = 150 + $urandom_range(700);
+    if (ring_fraction > 0) fraction = ring_fraction;
     ring_phase_ns = whole * period_ns + fraction * period_ns / 1000.0;
-    $display("run %s seed %0d: core period %0.3f ns, ring period %0.1f ns, ring phase %0.3f ns", test_name,
-             seed, period_ns, RING_PERIOD_NS, ring_phase_ns);
+    $display("run %s seed %0d: core period %0.3f ns, ring period %0.1f ns, ring phase %0.3f ns, flag delay %0.3f ns",
+             test_name, seed, period_ns, RING_PERIOD_NS, ring_phase_ns, flag_delay_ns);
     fork
       begin
         #(period_ns);
@@ -238,7 +269,7 @@ module sora_btag_tb;
         end
       end
       begin
-        #(ring_phase_ns);
+        #(ring_phase_ns + flag_delay_ns);
         forever begin
           ring_clk = 1'b1;
           #(RING_PERIOD_NS / 2.0);
@@ -247,6 +278,13 @@ module sora_btag_tb;
         end
       end
     join_none
+  endtask
+
+  // Drive the ring reset pin after its lag and the flag delay
+  task automatic drive_ring_reset(logic level, real delay);
+    if (delay > 0.0) #(delay);
+    if (ring_rst_n !== level) $display("ring_rst_n %s at %0.3f ns", level ? "rises" : "falls", $realtime);
+    ring_rst_n <= level;
   endtask
 
   // Check the outputs of the cycle that ends at this edge
@@ -333,6 +371,16 @@ module sora_btag_tb;
         TRK: begin
           trk_valid <= 1'b1;
           trk_data <= payload[79:0];
+          if (payload[71] && gap_report) begin
+            $display("cycle %0d (vector %0d): first-of-event word at %0.3f ns, %0.3f ns after the last shifting edge",
+                     cycle, vcycle, $realtime, $realtime - last_shift_ns);
+            gap_report = 1'b0;
+          end
+          if (payload[71] && reset_report) begin
+            $display("cycle %0d (vector %0d): first-of-event word in cycle b + %0d of the core reset", cycle, vcycle,
+                     cycle - core_reset_end);
+            reset_report = 1'b0;
+          end
         end
         SCORE: begin
           expect_score = 1'b1;
@@ -344,11 +392,19 @@ module sora_btag_tb;
         end
         CRST: begin
           core_reset_left = int'(payload[31:0]);
+          core_reset_end = cycle + core_reset_left;
+          reset_report = 1'b1;
+          $display("cycle %0d (vector %0d): core_rst_n low for %0d cycles from %0.3f ns", cycle, vcycle,
+                   core_reset_left, $realtime);
         end
         RRST: begin
           ring_reset_left = $rtoi($ceil(payload[31:0] * 1.0 / period_ns));
           ring_garbage = payload[32];
-          ring_rst_n <= 1'b0;
+          ring_hold = payload[33];
+          ring_reset_lag_ns = payload[63:48] / 1000.0;
+          fork
+            drive_ring_reset(1'b0, ring_reset_lag_ns + flag_delay_ns);
+          join_none
         end
         LOAD: begin
           if (load_pending) fail("ring load requested while another is waiting");
@@ -357,6 +413,7 @@ module sora_btag_tb;
           load_after_reset = payload[48];
           load_check = payload[49];
           rise_seen = 1'b0;
+          load_request_ns = $realtime;
           load_pending = 1'b1;
         end
         SYNC: begin
@@ -369,6 +426,8 @@ module sora_btag_tb;
         end
         END: begin
           finished = 1'b1;
+        end
+        CLOCK: begin
         end
         default: begin
           fail($sformatf("unknown record %032h", record));
@@ -415,7 +474,11 @@ module sora_btag_tb;
     end
     if (ring_reset_left > 0) begin
       ring_reset_left--;
-      if (ring_reset_left == 0) ring_rst_n <= 1'b1;
+      if (ring_reset_left == 0) begin
+        fork
+          drive_ring_reset(1'b1, ring_reset_lag_ns + flag_delay_ns);
+        join_none
+      end
     end
 
     // Advance the vectors unless the bench is stalling for a sync
@@ -436,8 +499,19 @@ module sora_btag_tb;
     pin_low[cycle % 8] = (core_reset_left > 0) || (cycle == 0);
   end
 
+  // Stop a load and note its last shifting edge on the bench's ring timeline
+  function automatic void end_load();
+    load_active = 1'b0;
+    gap_report = 1'b1;
+    $display("ring load ends after %0d shifts, last shifting edge at %0.3f ns (%0.3f ns at the pins)",
+             load_count - load_left, last_shift_ns, last_shift_ns + flag_delay_ns);
+  endfunction
+
   // Count ring edges since the ring reset pin moved
-  always @(negedge ring_rst_n) edges_since_fall = 0;
+  always @(negedge ring_rst_n) begin
+    edges_since_fall = 0;
+    if (ring_hold) hold_low_seen = 1'b1;
+  end
 
   always @(posedge ring_rst_n) begin
     edges_since_rise = 0;
@@ -454,6 +528,7 @@ module sora_btag_tb;
       load_pointer++;
       load_left--;
       ring_shifts++;
+      last_shift_ns = $realtime - flag_delay_ns;
     end
     if (!ring_rst_n) edges_since_fall++;
     else edges_since_rise++;
@@ -462,13 +537,24 @@ module sora_btag_tb;
   // Ring side: drive the next shift half a ring cycle ahead
   always @(negedge ring_clk) begin
     bit garbage;
-    if (load_active && (!ring_rst_n || load_left == 0)) load_active = 1'b0;
-    if (!load_active && load_pending) begin
+    bit hold;
+
+    // Hold ring_shift high through a ring reset until the ring takes shifts again, load or not
+    if (ring_hold && hold_low_seen && ring_rst_n && edges_since_rise >= RING_RESET_LAG) begin
+      ring_hold = 1'b0;
+      hold_low_seen = 1'b0;
+      if (load_active) end_load();
+    end
+    hold = ring_hold && hold_low_seen;
+
+    if (load_active && ((!ring_rst_n && !ring_hold) || load_left == 0)) end_load();
+    if (!load_active && load_pending && $realtime >= load_request_ns + flag_delay_ns) begin
       if (!load_after_reset || (rise_seen && ring_rst_n && edges_since_rise >= RING_RESET_LAG)) begin
         load_active = 1'b1;
         load_pending = 1'b0;
         load_pointer = load_pending_offset;
         load_left = load_pending_count;
+        load_count = load_pending_count;
       end
     end
     garbage = ring_garbage && !ring_rst_n && (edges_since_fall == 2 || edges_since_fall == 3);
@@ -476,7 +562,7 @@ module sora_btag_tb;
     if (load_active) begin
       ring_shift <= 1'b1;
       ring_din <= ring_entries[load_pointer][7:0];
-    end else if (garbage) begin
+    end else if (garbage || hold) begin
       ring_shift <= 1'b1;
       ring_din <= 8'($urandom);
     end else begin

@@ -2,8 +2,10 @@
 # Testbench vector generator
 
 import argparse
+import math
 import os
 import random
+import re
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -47,6 +49,24 @@ RRST = 5
 LOAD = 6
 SYNC = 7
 END = 8
+CLOCK = 9
+
+# Ring flag runs: the first-of-event word after a load comes in the first cycle that starts 50 ns after
+# the last shifting edge, and the ring reset pin falls 9.5 ns after the core reset pin
+GUARD_GAP_NS = 50
+RING_RESET_LAG_PS = 9500
+GUARD_EDGE_FRACTION = 900
+RESET_EDGE_FRACTION = 400
+SDC = os.path.join(HERE, "..", "constraints", "sora_btag_func.sdc")
+
+
+def flag_bound_cycles():
+    """Core cycles that cover the ring flag's crossing bound in the functional constraints."""
+    with open(SDC) as handle:
+        found = re.findall(r"^\s*set\s+ring_flag_bound\s+(\d+(?:\.\d+)?)\s*$", handle.read(), re.M)
+    if len(found) != 1:
+        raise ValueError("%s: expected one 'set ring_flag_bound <ps>', found %d" % (SDC, len(found)))
+    return math.ceil(float(found[0]) / 1000.0)
 
 
 class Run:
@@ -65,6 +85,7 @@ class Run:
         self.counted = set()
         self.undefined_open = set()
         self.defined_open = set()
+        self.flag_delay = 0
         self.end = 0
 
     # Stimulus
@@ -80,9 +101,23 @@ class Run:
         self.records.append((start, CRST, length))
         self.end = max(self.end, start + length)
 
-    def ring_reset(self, start, garbage=False):
-        self.records.append((start, RRST, RING_RESET_CYCLES | (int(garbage) << 32)))
+    def ring_reset(self, start, garbage=False, hold=False, lag_ps=0):
+        """Ring reset pin low for 4 ring cycles from lag_ps after cycle start.
+
+        garbage: ring_shift high on the second and third edges after the fall.
+        hold: ring_shift high from the fall until the ring takes shifts again.
+        """
+        payload = RING_RESET_CYCLES | int(garbage) << 32 | int(hold) << 33 | lag_ps << 48
+        self.records.append((start, RRST, payload))
         self.end = max(self.end, start + RING_RESET_CYCLES)
+
+    def ring_phase(self, fraction):
+        """Place every ring edge this many thousandths of a core cycle after a core edge."""
+        self.records.append((0, CLOCK, fraction))
+
+    def delay_flag(self, cycles):
+        """Require the same results with the flag up to this many cycles late at the synchronizer."""
+        self.flag_delay = cycles
 
     def sync(self, cycle, target):
         """Stall the bench while idle so that a ring edge falls in cycle target."""
@@ -199,17 +234,20 @@ class Run:
             elif variant == "narrow":
                 if last_lo + 1 > first_hi + 3:
                     intervals.append((first_hi + 3, last_lo + 1))
-            else:
+            elif variant == "wide":
                 intervals.append((first_lo + 1, last_hi + 3))
+            else:
+                intervals.append((first_lo + 1, last_hi + 3 + self.flag_delay))
         end = self.end + PERIOD + LAST_SCORE + TAIL + 40
         return model.Framing(sorted(self.words.items()), self.configs, resets=self.resets,
                              ring_flag=intervals, phases=PHASES, guard_init=0, end=end)
 
     def build(self, strict=True):
-        runs = {variant: self.framing(variant) for variant in ("nominal", "narrow", "wide")}
+        variants = ("nominal", "narrow", "wide") + (("late",) if self.flag_delay else ())
+        runs = {variant: self.framing(variant) for variant in variants}
         nominal = runs["nominal"]
 
-        # Merge the score words of the three flag timings
+        # Merge the score words of the flag timings
         scores = {}
         for variant, result in runs.items():
             for event in result.events:
@@ -224,7 +262,7 @@ class Run:
                     scores.setdefault(cycle, {})[variant] = (event["open"], word, len(event["scores"]))
         events = {}
         for cycle, seen in sorted(scores.items()):
-            if len(seen) != 3 or len({item[0] for item in seen.values()}) != 1:
+            if len(seen) != len(runs) or len({item[0] for item in seen.values()}) != 1:
                 raise ValueError("%s: score in cycle %d depends on the ring flag timing" % (self.name, cycle))
             words = {item[1] for item in seen.values()}
             fields = {(item[1] if isinstance(item[1], int) else item[1][1]) >> 24 for item in seen.values()}
@@ -748,6 +786,55 @@ def reset_run(name, seed, core, ring):
     return run
 
 
+def flag_guard(seed):
+    run = Run("flag_guard", seed)
+    run.ring_phase(GUARD_EDGE_FRACTION)
+    run.delay_flag(flag_bound_cycles())
+    cycle = start(run)
+    last = run.event(cycle, run.slots())
+    run.checkpoint(last + 10, expect=0)
+    cycle = after_event(last)
+
+    # Load a configuration, then a few bytes, each followed by an event 50 ns after its last shift.
+    # The ring edge falls inside its cycle, so the first cycle that starts 50 ns after it is 51 cycles on.
+    image = ring_bytes(run.rng, random_config(run.rng))
+    for data in (model.ring_send_order(image), random_bytes(run, 4)):
+        edge = cycle + 20
+        run.sync(cycle, edge)
+        first_lo, first_hi, last_lo, last_hi = run.load(data, edge=edge)
+        last = run.event(last_hi - RING_CYCLES + GUARD_GAP_NS + 1, run.slots(), duplicates=0)
+        run.checkpoint(last + 10, expect=0)
+        cycle = after_event(last)
+    run.checkpoint(cycle, expect=0)
+    return run
+
+
+def flag_reset(seed):
+    run = Run("flag_reset", seed)
+    run.ring_phase(RESET_EDGE_FRACTION)
+    run.delay_flag(flag_bound_cycles())
+    cycle = start(run)
+    last = run.event(cycle, run.slots())
+    run.checkpoint(last + 10, expect=0)
+    cycle = after_event(last)
+
+    # Cut a load with both resets. The ring pin falls just after the load's fourth edge, in cycle
+    # pin + 9, and the two shifts after it still land, so the flag falls on the edge in cycle pin + 39.
+    edge = cycle + 20
+    run.sync(cycle, edge)
+    pin = edge + 3 * RING_CYCLES - 9
+    run.load(random_bytes(run, 12), edge=edge, landed=6)
+    run.core_reset(pin)
+    run.ring_reset(pin, hold=True, lag_ps=RING_RESET_LAG_PS)
+
+    # Open an event in cycle b + 2 of the core reset
+    last = run.event(pin + CORE_RESET_CYCLES + 2, run.slots(), duplicates=0)
+    run.checkpoint(last + 10, expect=0)
+    cycle = after_event(last)
+    run.checkpoint(cycle, expect=0)
+    return run
+
+
 RUNS = {
     "workload": workload,
     "extremes": extremes,
@@ -757,10 +844,13 @@ RUNS = {
     "reset_core": lambda seed: reset_run("reset_core", seed, True, False),
     "reset_ring": lambda seed: reset_run("reset_ring", seed, False, True),
     "reset_both": lambda seed: reset_run("reset_both", seed, True, True),
+    "flag_guard": flag_guard,
+    "flag_reset": flag_reset,
 }
 
 PLAN = [("workload", 1), ("workload", 2), ("extremes", 1), ("framing", 1), ("load_edge", 1),
-        ("empty_jet", 1), ("reset_core", 1), ("reset_ring", 1), ("reset_both", 1)]
+        ("empty_jet", 1), ("reset_core", 1), ("reset_ring", 1), ("reset_both", 1), ("flag_guard", 1),
+        ("flag_reset", 1)]
 
 
 def main():
