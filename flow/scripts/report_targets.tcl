@@ -208,6 +208,22 @@ result "scan_en pins driven" [format "%d pins: %s, through %d buffers and invert
 result "scan_en latest arrival, slow" [format "%.1f ps at %s" $latest $latest_pin] "measured"
 result "scan_en earliest arrival, slow" [format "%.1f ps at %s" $earliest $earliest_pin] "measured"
 
+# Ring flag crossing at SS, the data delay into the synchronizer against the bound that the SDC sets
+if {![info exists ::ring_flag_bound]} {
+  fail "the constraints set no ring_flag_bound"
+}
+set flag_pins [get_pins -hierarchical *u_ring_flag_sync/meta*/D]
+if {[llength $flag_pins] != 1} {
+  fail "found [llength $flag_pins] synchronizer D pins for the ring flag"
+}
+set flag_slack [get_property $flag_pins slack_max]
+if {![string is double -strict $flag_slack] || $flag_slack > 1e20} {
+  fail "the ring flag crossing is not timed"
+}
+result "Ring flag crossing, slow" [format "%.1f ps (bound %.0f ps, slack %.1f ps)" \
+  [expr {$::ring_flag_bound - $flag_slack}] $::ring_flag_bound $flag_slack] \
+  [expr {$flag_slack >= 0 ? "PASS" : "FAIL"}]
+
 close $report
 puts "Wrote $::report_dir/targets.rpt"
 if {$missed > 0} {
