@@ -12,13 +12,13 @@ with ``LANES`` = 4, so it takes one event every 400 core cycles. What the
 ports do cycle by cycle is in the Sora-BTAG interface, and this guide tells
 you how to place, clock, power and time the block in a chip.
 
-Every figure below names the run that made it. R24 is the build of record
-(``make signoff`` from a clean clone of commit ``ab9b6fe``, RTL at
-``f0c7650``), and R25 (commit ``3168f44``) repeated it figure for figure.
-The block is not signed off. The sign-off command gave SIGNOFF OPEN on R24,
-and the fixes of the Sora-BTAG design review, findings R13 to R20, come
-with the next rebuild. Where a view or a figure will change with that
-rebuild, this guide says so.
+This guide describes the build of record, R28 (``make signoff`` from a
+clean clone of commit ``53237a2``, RTL at ``fa8f28d``). The block is not
+signed off. The sign-off command gave SIGNOFF FAIL on R28 on the register
+clock slew at spare flops, which also kept one fault check from running.
+Every figure below names the run that made it. Figures that name R24 or
+R25 (``make signoff`` at ``ab9b6fe`` and ``3168f44``, with equal results)
+come from the build before R28 and can differ from R28's.
 
 Hand-off views
 ==============
@@ -293,7 +293,7 @@ synchronizer.
      - 48 core cycles
      - clears every control register and both bus stages, lets the SRAM
        models arm, and covers a ring load cut by a ring reset at the same
-       time
+       time, which needs 43 cycles with the ring flag's 2 ns crossing
    * - ``ring_rst_n`` alone
      - 4 ring cycles (40 ns)
      - two synchronizer cycles, one cycle to clear the ring flag and one
@@ -323,17 +323,19 @@ while no event is in flight, which counts from an event's first word until
 1. Hold back the track sorter, so that no first-of-event word arrives
    during the load.
 2. Wait until at least 16 core cycles after the last score word of the last
-   event. A load that starts earlier sets ``score_err`` bit 2 and makes the
-   scores of every event in flight undefined, although each still leaves
-   its 8 score words at their normal cycles.
+   event. A load that starts earlier sets ``score_err`` bit 2. Every event
+   in flight still leaves its 8 score words at their normal cycles, but the
+   scores (bits 23 to 0) are undefined. The jet, first-jet and track-count
+   fields stay correct.
 3. Raise ``ring_shift`` and drive bytes 464, 463 and so on down to 0 on
    ``ring_din`` on 465 consecutive rising edges of ``ring_clk``, then lower
    ``ring_shift``. The old contents come out on ``ring_dout`` in the same
    order, 464 first.
 4. Wait at least 50 ns after the last shifting edge before the next
    first-of-event word. In that time the ring flag falls, crosses to the
-   core, and the core's 32-cycle guard runs out. A first-of-event word
-   earlier than that is dropped and sets bit 2.
+   core within 2 ns, and the core's 32-cycle guard runs out, which takes at
+   most 46 ns. A first-of-event word earlier than that can be dropped, and
+   then sets bit 2.
 
 .. list-table:: Ring load timing
    :header-rows: 1
@@ -466,13 +468,9 @@ SS to its farthest scan enable pin (targets report of R28, with the SRAM
 enable gates of design review R13 on the tree), which must fit in the
 6 ns that remain of the 10 ns shift period, less the flop's setup.
 
-In R24 the chip and write enables of the four SRAMs are driven by flops
-that shift, so during shift every SRAM can be read or written at any
-address. Their contents are undefined after a shift, and the shift power
-includes the four macros. After the next rebuild each memory wrapper holds
-its chip and write enables low while ``scan_en`` is high (Sora-BTAG design
-review, finding R13), so the memories are neither read nor written during
-shift.
+Each memory wrapper holds the chip and write enables of its SRAM low while
+``scan_en`` is high, so the four SRAMs are neither read nor written during
+shift, their contents are kept, and the shift power does not include them.
 
 Reference model
 ===============

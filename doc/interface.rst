@@ -128,8 +128,10 @@ Ports
 
 Every delay counts from the mean clock arrival at the block's registers.
 In shift mode every port has 4 ns in and out. Pins are on M4 and M6 on the
-west and east edges and on M5 on the north edge. The supply pins ``VDD``
-and ``VSS`` are the M9 straps.
+west and east edges. On the north edge, ``core_clk``, ``core_rst_n`` and
+``scan_en`` are on M5, and the ring pins, ``ring_rst_n`` and the scan pins
+alternate between M5 and M7. The supply pins ``VDD`` and ``VSS`` are the
+M9 straps.
 
 Track input
 ===========
@@ -162,10 +164,12 @@ every word is either taken or dropped.
 
 The block is built with ``LANES`` = 4, so a step takes ``P`` = 4 cycles
 and the event period ``EP`` is 400 cycles (200 at 8 lanes). The first word
-of an event must carry the first-of-event bit, and every other word of the
-event must follow it within ``EP`` cycles. A window, its early close at
-``EP - 2P`` to ``EP - 1`` cycles (392 to 399), and the three errors are
-defined in the Sora-BTAG specification, Event framing and errors.
+of an event must carry the first-of-event bit. If it is in cycle ``s``,
+every other word of the event must follow it in cycles ``s + 1`` to
+``s + EP - 1``. A word in cycle ``s + EP`` is outside the window. A window,
+its early close at ``EP - 2P`` to ``EP - 1`` cycles (392 to 399), and the
+three errors are defined in the Sora-BTAG specification, Event framing and
+errors.
 
 Scores
 ======
@@ -211,7 +215,9 @@ Each event that closes yields exactly 8 score words, jet 0 first, one every
      - Set by
    * - 0
      - stray word
-     - a word outside any window, or with rank above 11
+     - a word outside any window, or with rank above 11. Words that are
+       dropped after an error or a core reset set no bit 0, and neither
+       does a first-of-event word that error 1 or 2 drops.
    * - 1
      - early event
      - a first-of-event word less than ``EP - 2P`` cycles (392) after the
@@ -222,7 +228,7 @@ Each event that closes yields exactly 8 score words, jet 0 first, one every
        or a ring load while an event is in flight
 
 A bit shows on ``score_err`` two cycles after the word that sets it. A
-ring conflict of the second kind shows within 14 core cycles of the first
+ring conflict of the second kind shows within 6 core cycles of the first
 shifting edge. Every bit stays set until a core reset.
 
 Bus
@@ -249,10 +255,16 @@ back into ``ring_din`` for 465 shifts. A read-back counts as a load.
 
 The core accepts a first-of-event word only when the ring has been idle for
 a guard time. The flag falls one ring cycle after the last shift, and the
-guard opens up to 35 core cycles later, so you must leave at least 50 ns
+guard opens up to 36 core cycles later, so you must leave at least 50 ns
 between the last shifting edge and the next first-of-event word. A gap in
 ``ring_shift`` during a load lets the flag fall, and an event that the core
 accepts after such a gap runs with a partial configuration.
+
+The flag falls only on a rising edge of ``ring_clk`` with ``ring_shift``
+low. ``ring_clk`` may stop between loads, but only after such an edge has
+followed the last shift. If the clock stops right after the last shifting
+edge, the flag stays high, and every first-of-event word is dropped with
+bit 2 until the clock runs again.
 
 Resets at the ports
 ===================
@@ -268,8 +280,10 @@ cycles ``a + 2`` to ``b + 1``.
    * - Reset
      - What you see
    * - Core
-     - Track words from cycle ``a`` up to the first first-of-event word from
-       cycle ``b + 2`` on are dropped without an error. No score word
+     - Track words from cycle ``a + 1`` up to the first first-of-event word
+       from cycle ``b + 2`` on are dropped without an error. A word in cycle
+       ``a`` is still classified, and an error bit that it sets shows in
+       cycle ``a + 2`` only. No score word
        leaves after cycle ``a + 2`` for the events that were in flight.
        ``score_err`` reads zero from cycle ``a + 3``. ``bus_out`` is zero in
        cycles ``a + 3`` to ``b + 3``, so ``bus_in`` of cycles ``a + 1`` to
@@ -293,6 +307,10 @@ both clock ports at 10 ns. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 4 shift on ``core_clk`` and chains 5 to 7 on
 ``ring_clk``. The chains' balance and inversions are in the Sora-BTAG
 specification, Scan.
+
+Once ``scan_en`` has been high with the clocks running, even briefly, every
+flop, the ring bytes included, holds shift data. You must then reset both
+domains at their minimum lengths and load the ring before the next event.
 
 The four SRAM macros are neither read nor written while ``scan_en`` is high
 (Sora-BTAG design review, finding R13).
@@ -341,12 +359,14 @@ Where requests meet
      - Error 2. The new event is dropped. If the word closes a window
        early, that window still closes. If it also meets error 1, both bits
        are set.
-   * - A ring load against an event in flight (from its first word until
-       16 cycles after its last score word)
-     - Error 2. The scores of every event in flight are undefined, but each
-       still leaves 8 words at their normal cycles.
-   * - A load whose first shift comes between the last score word of the
-       last event and 16 cycles after it
+   * - A ring load against an event in flight, with its first shift
+       between the event's first word and the cycle before its last score
+       word
+     - Error 2. Every event in flight still leaves 8 words at their normal
+       cycles. The scores (bits 23 to 0) are undefined. The jet, first-jet
+       and track-count fields stay correct.
+   * - A load whose first shift comes in cycles ``S_7`` to ``S_7 + 16`` of
+       the last event, where ``S_7`` is the cycle of its last score word
      - The scores are correct. Whether bit 2 is set is free.
    * - The head and the engine on the state-memory read port
      - Never in one cycle, by schedule. An assertion holds it.
@@ -356,7 +376,12 @@ Where requests meet
        An assertion holds it.
    * - A write and a read of one state-memory address in one cycle
      - Never, by schedule. The memory model flags it.
-   * - A core reset against a track word, a bus word or a score word
+   * - A core reset (``core_rst_n`` sampled low from cycle ``a``) against a
+       track word
+     - A word from cycle ``a + 1`` on is dropped without an error. A word in
+       cycle ``a`` is still classified, and an error bit that it sets shows
+       in cycle ``a + 2`` only.
+   * - A core reset against a bus word or a score word
      - The transfer is dropped. No error.
    * - A ring reset against a shift
      - The shift is ignored. No error.
@@ -366,7 +391,8 @@ Where requests meet
      - The load goes on. A first-of-event word before the guard opens is
        error 2.
    * - An error and a core reset in one cycle
-     - The reset wins and the bit stays clear.
+     - An error bit that a word in cycle ``a`` sets shows in cycle ``a + 2``
+       only. From cycle ``a + 1`` on the reset wins and no bit is set.
    * - Scan shift (``scan_en`` high) against a memory access that the
        shifted flops would request
      - No access is made, and every memory word keeps its value.

@@ -296,14 +296,24 @@ Activity flag and guard
 A ``ring_clk`` register ``ring_active`` takes ``ring_shift`` on every edge
 (zero while ring reset is asserted inside). It rises on the edge of the
 first shift, the same edge on which the bytes first move, and falls one
-ring cycle after the last shift. The core synchronizes it with two flops.
-A 6-bit guard counter on the core clock clears while the synchronized flag
-is high, else counts up and stops once it reaches 32. The guard is open
-when the counter has reached 32. The inside core reset sets the counter to
-32, ahead of the flag, so that the guard is known after reset. This is safe
-because an event first reads the configuration about 200 cycles after its
-first word, far beyond the 10 ns bound of the crossing. The flag
-synchronizer is not reset.
+ring cycle after the last shift. The core synchronizes it with two flops,
+and the constraints bound the path from ``ring_active`` to the first of
+them to 2 ns (see Clocks and crossings). A 6-bit guard counter on the core
+clock clears while the synchronized flag is high, else counts up and stops
+once it reaches 32. The guard is open when the counter has reached 32. The
+inside core reset sets the counter to 32, ahead of the flag, so that the
+guard is known after reset. This is safe because an event first reads the
+configuration about 200 cycles after its first word, far beyond the 10 ns
+bound of the configuration crossing. The flag synchronizer is not reset.
+
+After a load, the flag falls on the next ring edge, 10 ns after the last
+shifting edge, and reaches the first synchronizer flop up to 2 ns later.
+That flop samples it within one core cycle, the second flop one cycle
+later, and the counter reaches 32 after 32 more cycles. A word is judged
+against the guard of its own port cycle, so the first FOE word that the
+core takes is in a cycle that starts 43 to 44 ns plus the path delay after
+the last shifting edge, at most 46 ns. The 50 ns rule of the Sora-BTAG
+interface (Configuration ring) leaves about 4 ns of margin.
 
 The configuration reaches the datapath as a static crossing. It is allowed
 to change only while no event is in flight, which the framing checks with
@@ -318,8 +328,9 @@ Cycle numbers below count core cycles at the ports. A word is a cycle with
 A window opens on an accepted first-of-event (FOE) word in cycle ``s``. It
 closes in cycle ``c = s + EP``, or earlier, in the cycle ``s'`` of the next
 FOE word if ``s + EP - 2P <= s' < s + EP`` (196 to 199 cycles after it
-opened). The FOE word that closes a window opens the next one in the same
-cycle, unless error 2 drops it. This tolerates up to 4 cycles of early
+opened). Its other words are those in cycles ``s + 1`` to ``c - 1``, so a
+word in cycle ``s + EP`` is outside the window. The FOE word that closes a
+window opens the next one in the same cycle, unless error 2 drops it. This tolerates up to 4 cycles of early
 arrival without losing an event (Sora-BTAG design review, R5). Late arrival
 needs no tolerance, because the window then closes on its timer.
 
@@ -345,7 +356,8 @@ error until the first FOE (Sora-BTAG design review, R8).
      - Action
    * - 0
      - A word, not discarded, outside any window, or a window word with rank
-       above 11. An FOE word with rank above 11 still opens its window.
+       above 11. An FOE word with rank above 11 still opens its window. An
+       FOE word that error 1 or 2 drops sets no other bit.
      - The word is dropped.
    * - 1
      - An FOE word less than ``EP - 2P`` (196) cycles after the open window
@@ -358,14 +370,14 @@ error until the first FOE (Sora-BTAG design review, R8).
        guard is not open. (b) The synchronized ring flag high in any cycle
        while an event is in flight.
      - (a) The new event is dropped and discard is set. A window that the
-       word closes early still closes. (b) The scores of every event in
-       flight are undefined, but still leave as 8 words at their normal
-       cycles.
+       word closes early still closes. (b) Every event in flight still
+       leaves 8 words at their normal cycles. The scores (bits 23 to 0) are
+       undefined. The jet, first-jet and track-count fields stay correct.
 
 An FOE word that meets both error 1 and case (a) sets both bits. An event
 is in flight from its FOE word until 16 cycles after its last score word.
 The bytes move on the same ring edge that raises the flag, and the core
-sees the flag up to 13 cycles later (a 10 ns crossing bound and up to three
+sees the flag up to 5 cycles later (the 2 ns crossing bound and up to three
 synchronizer cycles). A load must therefore start no earlier than 16 cycles
 after the last score word of the last event, so that no score can use a
 moved byte without bit 2 (Sora-BTAG design review, R6).
@@ -603,12 +615,11 @@ Its loads are then split by place among copies of at most 8 loads (16
 copies at most), and a copy is kept only if the worst slack through the
 register gains at least 2 ps.
 
-On the closure rebuild's netlist (runs record R27) 141 registers match and
-none is cloned. The phase selects of the input and recurrent units drive
-32 to 128 sinks but have 167 to 484 ps of placed slack, above the 100 ps
-threshold. After the stage re-cuts, each state bit and stage-valid bit
-drives 1 to 3 sinks. The clone report (``runs/r27_clone.rpt``) lists every
-register with its fan-out and slack.
+In run R29, 141 registers match and none is cloned. The phase selects of
+the input and recurrent units drive 32 to 128 sinks but have 167 to 484 ps
+of placed slack, above the 100 ps threshold. Each state bit and
+stage-valid bit drives 2 or 3 sinks. The clone report
+(``runs/r29_clone.rpt``) lists every register with its fan-out and slack.
 
 Resets
 ======
@@ -666,11 +677,12 @@ Minimum lengths
        control register and both bus stages in 1 cycle, and the memory
        models arm after 4 low cycles of their enables. The longest case is
        a ring load cut by a ring reset that falls together with the core
-       reset: the flag falls once the ring reset has acted, up to 40 ns
-       after ``ring_rst_n`` falls, and its synchronizer takes up to 3 more
-       cycles. The inside core reset releases 2 cycles after its pin, so
-       41 cycles let an FOE word in the first cycle after release find the
-       flag low. 48 leaves 7 cycles of margin.
+       reset. The flag falls once the ring reset has acted, up to 40 ns
+       after ``ring_rst_n`` falls, reaches the synchronizer up to 2 ns
+       later, and the synchronizer takes up to 3 more cycles. The inside
+       core reset releases 2 cycles after its pin, so 43 cycles let an FOE
+       word in the first cycle after release find the flag low. 48 leaves
+       5 cycles of margin.
 
 With these lengths an FOE word in the first cycle after the inside core
 reset releases is accepted, as long as ``ring_shift`` stays low after the
@@ -717,15 +729,17 @@ synthesis and hung on the register tree after it.
      - ``set_max_delay`` 10.0 ns, hold false
    * - ``ring_active`` to core
      - two-flop synchronizer
-     - ``set_max_delay`` 10.0 ns, hold false
+     - ``set_max_delay`` 2.0 ns, hold false
    * - Ring bytes to core datapath
      - static
      - ``set_max_delay`` 10.0 ns, hold false
 
-The ring bytes are static while an event is in flight. The last byte moves
-one ring cycle before the flag falls, and the guard adds 32 ns after the
-core sees the flag low, which covers the 10 ns bound. No multicycle path is
-used.
+The flag's bound is tighter than a ring period because the 50 ns wait after
+a load and the 48-cycle minimum core reset count it (see Activity flag and
+guard, and Minimum lengths). The ring bytes are static while an event is in
+flight. The last byte moves one ring cycle before the flag falls, and the
+guard adds 32 ns after the core sees the flag low, which covers the 10 ns
+bound of the bytes. No multicycle path is used.
 
 Clock gating
 ------------
@@ -905,10 +919,11 @@ Pins
        half; ``bus_out[511:0]`` in the south half
      - M4 and M6 alternating; ``bus_out[i]`` at the height of ``bus_in[i]``
    * - North
-     - ``core_clk`` over the channel between the state memories; the other
-       37 pins (``ring_clk``, both resets, ring, scan) east of
-       ``u_state_hi``'s halo
-     - M5
+     - ``core_clk``, ``core_rst_n`` and ``scan_en`` over the channel
+       between the state memories; the other 35 pins (``ring_clk``,
+       ``ring_rst_n``, ring, scan) east of ``u_state_hi``'s halo
+     - M5 for the three channel pins; M5 and M7 alternating for the other
+       35, from ``ring_clk`` on M5
    * - South
      - none
      -
@@ -1132,8 +1147,8 @@ Ring load time
 --------------
 
 A full load is 465 shifts at 10 ns, 4.65 us. The flag falls one ring cycle
-after the last shift, and the guard opens up to 35 core cycles after that,
-so the next FOE word can be accepted about 4.70 us after the first shift.
+after the last shift, and the guard opens up to 36 core cycles after that,
+so the next FOE word can be accepted about 4.69 us after the first shift.
 
 Verification
 ============
