@@ -512,17 +512,25 @@ from its loads can pass the global route stage's estimates and miss on the
 routed wires. The ECO stage's slew swap cures that only where the SLVT twin
 is strong enough and keeps hold.
 
-In R24 the SRAM enables are not held off while ``scan_en`` is high, so the
-memories are read and written at random during shift. The scan shift check
-stops on a chain whose flop drives cloned copies (their SI shares its net),
-as on the R04 layout. The frozen design's clone stage cloned nothing, so its
+The scan shift check stops on a chain whose flop drives cloned copies
+(their SI shares its net), as on the R04 layout. The frozen design's clone
+stage clones nothing (R29: 141 registers match, none cloned), so its
 chains have none.
 
-The clock gate ``u_gate/u_curve_gate/u_icg`` sits 101.8 um from its driver
-(R13), with 100.4 ps of clock slew at SS on its clock pin in R13 and
-82.0 ps in R16 (a probe with the flow's extraction). The sign-off clock
-slew check counts register pins only. Moving the gate onto a register leaf
-clocked its registers up to 108 ps late (runs record R13), so it stays.
+The ring flag runs of the bench (``flag_guard``, ``flag_reset``) delay the
+flag at the synchronizer by starting the whole ring side later by the
+constraints' bound, because the bench reads only the block's ports. That
+equals a path delay on the flag only because the static configuration is
+the ring's one other crossing into the core. The runs model no
+metastability, and their first-of-event word comes 50.1 ns after the last
+shifting edge, not 50.0.
+
+The NumPy model's framing clears on the inside core reset, two cycles after
+the pin, so it classifies a track word in cycle ``a + 1`` of a core reset
+that the RTL drops without an error (seen in the model's error bits by a
+probe while the interface was corrected, not in a bench run). The bench
+checks ``score_err`` only where the bits have settled, so it does not see
+the difference, and the documents give the RTL's behaviour.
 
 Any buffer that the ECO stage adds restarts the router over the whole
 block: about 20 minutes an iteration at 12 threads, and it stopped on a pin
@@ -555,6 +563,12 @@ named. Where a row says so, the run was on a fresh clone with an empty
      - Time
      - CI_THREADS
      - Beside
+   * - ``66613a9``
+     - The ring flag runs with their bad-input run, and the stage-slack
+       report's bad-input run. Fresh clone, empty HOME.
+     - 777 s (13 min)
+     - 3
+     - the 12-thread placement and clock tree of R29
    * - ``6d9b8c0``
      - The spare-clock fix of the tree stage and R28's records; later
        commits change only the records. Fresh clone, empty HOME.

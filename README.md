@@ -77,15 +77,16 @@ sets the tool threads and `LANES` (default 4) the lane count.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check with its bad-input run |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the bad-input runs of the floorplan check, the ring flag runs and the stage-slack report |
 | `make model-test` | unit tests of the NumPy model |
 | `make cases` | the bench vectors in `tests/cases`, from the model |
-| `make bench` | every testbench run in Verilator |
+| `make bench` | every testbench run in Verilator; the two ring flag runs delay the flag by the crossing bound that the SDC sets |
+| `make bench-flag-bad` | the ring flag runs with the flag delayed by one ring period (10 ns), each of which must fail |
 | `make synth` | ORFS synthesis |
 | `make floorplan`, `make gpl`, `make place` | the project's layout stages through taps, global placement with scan stitching, and detailed placement |
 | `make clone`, `make cts`, `make route`, `make eco`, `make gds` | the later layout stages, each after the ones before it |
 | `make scan-shift`, `make four-state` | the scan shift simulation through all eight chains and the four-state simulation (Icarus); `make scan-shift-bad` and `make four-state-bad` must fail |
-| `make stage-slack`, `make targets` | the recurrence stage-slack report and the targets report |
+| `make stage-slack`, `make targets` | the recurrence stage-slack report and the targets report; the first stops on a register of the recurrent or gate unit that ends no listed stage, and `make stage-slack-bad` must fail on a list without the product flag and the word hold register |
 | `make signoff` | the clean rebuild to GDS and hand-off views, then the sign-off command and the project's own scripts |
 | `make signoff-record` | renews `runs/signoff.csv` from the built design after an accepted change |
 
