@@ -39,9 +39,9 @@ proc check_stage_registers {} {
   set unplaced {}
   set doubled {}
   set checked 0
-  foreach cell [all_registers -cells -edge_triggered] {
-    set name [get_full_name $cell]
-    if {![regexp {^u_(recur|gate)[./]} $name] || [string match ICG* [get_property $cell ref_name]]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![regexp {^u_(recur|gate)[./]} $name] || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
       continue
     }
     incr checked

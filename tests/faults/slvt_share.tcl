@@ -14,8 +14,8 @@ proc drives_clock {inst} {
   return 0
 }
 
-# Swap every LVT logic cell off the clock tree to its SLVT twin, which has the same footprint. Flops
-# and clock cells keep their Vt, so that only the share moves.
+# Swap every LVT logic cell off the clock tree to its SLVT twin, which has the same footprint. Flops,
+# clock cells and the dont_touch spare cells keep their Vt, so that only the share moves.
 set swapped 0
 set total 0
 foreach inst [$block getInsts] {
@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
   if {[regexp {^(SDF|DFF|ICG|TIE)} $name] || ![regsub {_L$} $name {_SL} faster]} {
     continue
   }
-  if {[drives_clock $inst] || [string match clk* [$inst getName]]} {
+  if {[drives_clock $inst] || [string match clk* [$inst getName]] || [$inst isDoNotTouch]} {
     continue
   }
   set twin [[ord::get_db] findMaster $faster]
