@@ -220,7 +220,7 @@ set flag_slack [get_property $flag_pins slack_max]
 if {![string is double -strict $flag_slack] || $flag_slack > 1e20} {
   fail "the ring flag crossing is not timed"
 }
-result "Ring flag crossing, slow" [format "%.1f ps (bound %.0f ps, slack %.1f ps)" \
+result "Ring flag crossing, slow" [format "%.1f ps of %.0f ps, delay and setup (slack %.1f ps)" \
   [expr {$::ring_flag_bound - $flag_slack}] $::ring_flag_bound $flag_slack] \
   [expr {$flag_slack >= 0 ? "PASS" : "FAIL"}]
 
