@@ -42,8 +42,10 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        record R21 and R22): 68.6 ps at placement, 120.5 ps on the final
        database; with the ECO stage's Vt swaps for the balance (runs
        record R23 and R24), R23: 62.9 ps and R24 (``make signoff`` in
-       one piece): 69.6 ps on the final database
-     - closed (R24)
+       one piece): 69.6 ps on the final database; with the complete
+       stage list (range flag and word hold register added), R29:
+       68.9 ps on the final database
+     - closed (R24, R29)
    * - R2
      - With back-to-back events, the head's read of jet 7 fell in the same
        cycle as the next event's first state read, and one cycle of

@@ -560,9 +560,15 @@ the repairs after placement move a stage by 30 to 90 ps (R22's write stage
 went from 143.2 ps at placement to 55.9 ps at sign-off, behind a hold
 buffer before the state memory). The ECO stage therefore swaps the cells
 on the worst paths into any stage end more than 70 ps below the best stage
-to SLVT, which changes no wire. On the R24 final database the spread is
-69.6 ps (read 114.9, sum 177.8, curve 110.9, product 155.7, tanh 130.5,
-write 108.1 ps).
+to SLVT, which changes no wire. On the R29 final database the spread is
+68.9 ps over all 1,880 stage ends (read 139.5, sum 161.0, curve 109.7,
+product 141.7, tanh 178.6, write 121.5 ps). The product stage ends at the
+candidate, its range flag, z and the state. The update stage ends at the
+state memory's data pins and, at 4 lanes, at the word hold register. The
+stage-slack report and the ECO stage stop on a register of the recurrent or
+gate unit that ends no listed stage. Only the phase, negate, negated-count
+and row-shift registers end none, since they load from the configuration
+and ``phase_next`` alone.
 Up to 8 stages can be added before the recurrence bound is reached.
 
 The head takes a jet's state in cycle ``R + 1``, where ``R`` is the cycle
