@@ -12,13 +12,14 @@ with ``LANES`` = 4, so it takes one event every 400 core cycles. What the
 ports do cycle by cycle is in the Sora-BTAG interface, and this guide tells
 you how to place, clock, power and time the block in a chip.
 
-This guide describes the build of record, R28 (``make signoff`` from a
-clean clone of commit ``53237a2``, RTL at ``fa8f28d``). The block is not
-signed off. The sign-off command gave SIGNOFF FAIL on R28 on the register
-clock slew at spare flops, which also kept one fault check from running.
-Every figure below names the run that made it. Figures that name R24 or
-R25 (``make signoff`` at ``ab9b6fe`` and ``3168f44``, with equal results)
-come from the build before R28 and can differ from R28's.
+This guide describes the build of record, R29 (``make signoff`` from a
+clean clone of commit ``3ad8e91``, RTL at ``fa8f28d``), whose LEF and
+Liberty models are the ones in ``views/``. The block is signed off, since
+the sign-off command gave SIGNOFF PASS on this build (run R30). Every
+figure below names the run that made it. Figures that name R24 or R25 (``make
+signoff`` at ``ab9b6fe`` and ``3168f44``, with equal results) come from
+earlier builds of the same RTL without the memory enable gates and can
+differ from R29's.
 
 Hand-off views
 ==============
@@ -380,10 +381,10 @@ rail, not only the figure of R24, because a rebuild can move it.
 Hold margin for flat timing
 ===========================
 
-R28's worst hold slack is +11.4 ps at FF in both modes, from
-``u_trk_in/cap_word[14]`` to ``u_trk_buf1/u_ram/wd_in[14]``, a data pin of
-a track-buffer SRAM whose timing is typical-only. It is +24.4 ps at TT and
-+36.9 ps at SS. The flow repairs hold 20 ps clear on the global routes so
+R29's worst hold slack is +11.9 ps at FF in both modes, on a scan hop from
+``u_seq/stage_phase[1][0]`` to the scan input of
+``u_recur/g_lane[1].g_row[0].values_q[50]``. It is +21.6 ps at TT and
++33.1 ps at SS. The flow repairs hold 20 ps clear on the global routes so
 that at least +5 ps is left at FF after routing (Sora-BTAG design review,
 finding R15). Timed flat at the chip level, the block's hold paths can read
 4 to 6 ps worse than in the block's own sign-off, which this margin covers.
@@ -463,8 +464,8 @@ case analysis in both sign-off modes, so sign-off does not time it
 enable of every scan flop and every clock gate. Give it the budget of every
 port in shift mode: it must reach the pin no later than 4 ns after the
 shift clock edge that launches it, counted from the mean clock arrival at
-the registers. The block's own tree then takes at most 1,335 ps at
-SS to its farthest scan enable pin (targets report of R28, with the SRAM
+the registers. The block's own tree then takes at most 1,328 ps at
+SS to its farthest scan enable pin (targets report of R29, with the SRAM
 enable gates of design review R13 on the tree), which must fit in the
 6 ns that remain of the 10 ns shift period, less the flop's setup.
 

@@ -406,10 +406,38 @@ routed). A dash means the stage was not reached.
      - 0 router violations
      - 10,292 um2; stage spread 67.9 ps; slew 0.277 ns
 
+   * - R29: rebuild with the flag crossing bound of 2 ns and the complete stage list, ``make signoff`` from a clean clone of ``3ad8e91`` (``r29_closure_rebuild.rst``)
+     - ``fa8f28d``
+     - GDS, views, sign-off (FAIL: rebuilt, faults, record; fixed after it); ``make signoff-record`` at ``7bf4920`` PASS
+     - +12.6 (SS)
+     - 0
+     - +33.1 (SS), +11.9 (FF)
+     - 0
+     - 0 router violations
+     - 10,295 um2; stage spread 68.9 ps over 1,880 ends; slew 0.268 ns
+   * - R30: ``make signoff-run`` on R29's build at ``e6b90c2`` (``r29_closure_rebuild.rst``)
+     - ``fa8f28d``
+     - sign-off and the project's scripts
+     - SIGNOFF PASS (31 checks); scripts pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
 Build of record
 ===============
 
-R24 is ``make signoff`` in one piece from a clean clone of commit
+R29 is the build of record. It is ``make signoff`` in one piece from a
+clean clone of commit ``3ad8e91``, at 12 threads: 6,109 s (1 h 42 min),
+peak memory 25.3 GB. Its own sign-off run failed on the views committed
+from R28, on two planted faults whose scripts could not build, and on the
+record figure that the flag's new bound changes. Once those were mended in
+files that no layout stage reads, the same build was signed off at commit
+``e6b90c2`` (R30): SIGNOFF PASS, with every project script passing. Its
+record (``r29_closure_rebuild.rst``) gives the figures beside R28's.
+
+Before R29, R24 was the build of record. R24 is ``make signoff`` in one piece from a clean clone of commit
 ``ab9b6fe``, at 12 threads: 9,631 s (2 h 41 min), exit status 0, peak
 memory 25.3 GB. It rebuilt synthesis and every layout stage to GDS and the
 views, ran the sign-off command, and passed every one of the project's
@@ -563,6 +591,13 @@ named. Where a row says so, the run was on a fresh clone with an empty
      - Time
      - CI_THREADS
      - Beside
+   * - ``e6b90c2``
+     - R29's records, views and recorded figures, the fault and stage-list
+       fixes. Later commits change only documents and records. Fresh
+       clone, empty HOME.
+     - 807 s (13 min)
+     - 3
+     - R30's sign-off run at 12 threads
    * - ``66613a9``
      - The ring flag runs with their bad-input run, and the stage-slack
        report's bad-input run. Fresh clone, empty HOME.

@@ -129,3 +129,28 @@ after the clone), and the targets report's flag line (added at
 ``b98bf90``; the figure above is from that report and a ``report_checks``
 probe on R29's final database). The sign-off of record for these is the
 run of the same build at the final commit, in the runs table.
+
+Sign-off at e6b90c2 (R30)
+-------------------------
+
+R30 is ``make signoff-run`` on R29's build in the same folder, after a pull
+to commit ``e6b90c2``, at 12 threads: 1,949 s. The commits after ``3ad8e91``
+change no input of a layout stage (``stages.tcl`` now finds the registers
+in the database, and finds the same 1,946). Excerpt::
+
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  bench        15 of 15 items passed, 72 s
+   PASS  gatesim      22 of 22 items passed, 464 s
+   PASS  clocks       16 of 16 items passed, 721 s
+   PASS  faults       10 of 10 items passed, 517 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS sora_btag: 31 passed; not applicable: frozen, antenna, levels
+
+The bench ran all 11 runs, the two ring flag runs with the flag delayed by
+2.0 ns among them. The project's scripts all passed: scan shift (8 chains,
+8,586 flops, 1,341 cycles, the 8 memory enables low throughout),
+four-state (no unknown on the control outputs over 6,578 cycles after
+reset), stage slack (68.9 ps, 1,946 registers of the two units in exactly
+one stage or on the list of registers that end none), targets (all met,
+``runs/r30_targets.rpt``, the ring flag crossing at 131.7 ps of its 2 ns
+with setup) and the views check (every port group within 15 ps).

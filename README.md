@@ -9,59 +9,58 @@ every 400 core cycles.
 
 ## Status
 
-The block is not signed off. The newest full build is R28: `make signoff` in one piece from a clean clone
-of commit `53237a2` beside the locked limits, RTL at `fa8f28d`. Its sign-off command gave SIGNOFF FAIL.
-28 checks pass, lock and record among them, and two fail. The clocks check finds 8 register clock pins over
-the 60 ps slew plan at TT (65.955 ps at a spare flop on `ring_clk`), and the faults check cannot judge one
-planted fault because its command, the targets report, fails on the same slew. The fix, clocking each spare
-flop from the clock of the registers around it, is in the flow since `2f54245` and has been tried on
-the clock-tree stage only, not through a full build. Figures below are R28's where the row says so, and R24's (the last build signed off OPEN, at
-`ab9b6fe` under the earlier 8-lane goals) otherwise.
+The block is signed off. The sign-off command gave SIGNOFF PASS in run R30 (31 checks passed; frozen,
+antenna and levels had nothing to judge), at commit `e6b90c2` on the build of run R29: `make signoff` in one
+piece from a clean clone of commit `3ad8e91` beside the locked limits, RTL at `fa8f28d`, 6,109 s at
+12 threads. The commits between `3ad8e91` and `e6b90c2` change no input of the layout stages. They add
+the bench's ring flag runs, fix two planted faults' scripts, let the stage-list check find registers
+without the timer (the same 1,946 registers on R29's database), add the ring flag line to the targets
+report, and commit R29's views and recorded figures. The project's own scripts passed on the same build
+at `e6b90c2`. Figures below are R29's unless the row names another run, and later commits change only
+documents and records.
 
-<img src="runs/r28_routing.png" width="600" alt="Routed signal layers of run R28">
+<img src="runs/r29_routing.png" width="600" alt="Routed signal layers of run R29">
 
-*Routed signal layers of run R28, 192.780 x 99.360 um. Placement by unit and the clock tree are in
-`runs/r28_placement.png` and `runs/r28_clock_tree.png`.*
+*Routed signal layers of run R29, 192.780 x 99.360 um. Placement by unit and the clock tree are in
+`runs/r29_placement.png` and `runs/r29_clock_tree.png`.*
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +36.2 ps, TNS 0 (`func`); +5,127 ps (`shift`) | R28 sign-off |
-| Hold | at least +5 ps at FF, both modes (review R15) | +11.4 ps at FF, +24.4 ps at TT, +36.9 ps at SS | R28 sign-off |
-| Throughput | 96 steps per 400-cycle event period at 4 lanes (48 per 200 cycles) | 48 steps per 200 cycles | R24 bench, `test=workload` |
-| Event latency | at most 840 cycles at 4 lanes (440 at 8) | 803 cycles | R24 bench, every run |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +12.6 ps, TNS 0 (`func`); +1,868 ps (`shift`, the ring flag crossing) | R29 sign-off |
+| Hold | at least +5 ps at FF, both modes (review R15) | +11.9 ps at FF, +21.6 ps at TT, +33.1 ps at SS | R29 sign-off |
+| Throughput | 96 steps per 400-cycle event period at 4 lanes (48 per 200 cycles) | 48 steps per 200 cycles | R29 sign-off bench, `test=workload` |
+| Event latency | at most 840 cycles at 4 lanes (440 at 8) | 803 cycles | R29 sign-off bench, every run |
 | Recurrence read to write-back | at most 16 cycles | 9 cycles at 4 lanes (7 at 8), by schedule and assertion | R24 bench |
-| Recurrence stage balance | within 80 ps | spread 67.9 ps after the ECO stage's Vt swaps | R28 ECO stage |
-| Placed instances | about 50,000 (estimate) | 68,336 at placement, taps and macros included | R24 |
+| Recurrence stage balance | within 80 ps | spread 68.9 ps over all 1,880 stage ends (read 139.5, sum 161.0, curve 109.7, product 141.7, tanh 178.6, write 121.5 ps), after 99 SLVT swaps of the ECO stage | R29 stage-slack report |
+| Ring flag crossing | `set_max_delay` 2 ns into the synchronizer | 110.4 ps at SS from the clock pin, plus 21.4 ps setup (131.7 ps of the bound) | R30 targets report and a path report, on R29 |
+| Placed instances | about 50,000 (estimate) | 69,179 at placement, taps and macros included | R29 |
 | Lane count | 8, or 4 if over | 4, by the lane rule of design review finding R10 | R02 |
-| Outline | 2:1, 52% at the start | die 192.780 x 99.360 um, core 188.460 x 94.230 um, 52.6% at the start, 62.1% final | R24 |
-| SLVT share | at most 35% of cells | 17.5% of 77,423 cells | R28 targets report |
-| Scan | full scan, 8 chains, 100 MHz shift | 5 core chains of 972 and 973 flops, 3 ring chains of 1,241 (8,586 flops); the shift simulation passes on the final netlist | R24 |
-| Clock trees | register skew 30 ps; clock slew 60 ps at TT | skew 24.1 ps (`core_clk`) and 28.0 ps (`ring_clk`) at SS; clock slew 66.0 ps at 8 register pins (a miss), 34.9 ps at clock gates, 43.3 ps at SRAM pins | R28 targets report |
-| Slew, capacitance | 0.29 ns routed at SS (review R15); Liberty limits | worst 0.277 ns at SS, no pin over | R28 sign-off |
-| Routing | signals on M1 to M7, no violation | 0 router violations, 0 global-route overflow; the routing check and the kit's deck pass | R24 |
-| IR drop | at most 3% per rail | 2.36% on the worst rail | R28 sign-off |
-| Power | reported | 45.60 mW on the workload at TT | R28 sign-off |
-| RTL against final netlist | equal | the rtl check passes (469 of 26,770 compare points rest on 20,000 random cycles) | R24 sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 93.3% and 95% | R24 sign-off |
+| Outline | 2:1, 52% at the start | die 192.780 x 99.360 um, core 188.460 x 94.230 um, 52.5% at the start, 65.1% final | R29 targets report |
+| SLVT share | at most 35% of cells | 17.5% of 77,459 cells | R29 targets report |
+| Scan | full scan, 8 chains, 100 MHz shift | 5 core chains of 972 and 973 flops, 3 ring chains of 1,241 (8,586 flops); the shift simulation passes on the final netlist with every SRAM enable low | R29 |
+| Clock trees | register skew 30 ps; clock slew 60 ps at TT | skew 28.0 ps (`core_clk`) and 23.1 ps (`ring_clk`) at SS; clock slew 48.6 ps at registers, 45.4 ps at clock gates, 43.0 ps at SRAM pins | R29 targets report |
+| Slew, capacitance | 0.29 ns routed at SS (review R15); Liberty limits | worst 0.268 ns at SS, no pin over | R29 sign-off |
+| Routing | signals on M1 to M7, no violation | 0 router violations, 0 global-route overflow; the routing check and the kit's deck pass | R29 |
+| IR drop | at most 3% per rail | 2.36% on the worst rail | R29 sign-off |
+| Power | reported | 45.63 mW on the workload at TT | R29 sign-off |
+| RTL against final netlist | equal | the rtl check passes (8,310 of 8,606 register next states proved, the rest over 64 random runs of 20,000 cycles) | R29 sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 93.3% and 95% | R29 sign-off |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates: paths through the SRAMs, the
 power and the IR drop.
 
-Closed in R24: the specification and the NumPy model, the frozen RTL at full size, the self-checking
-testbench (9 runs, coverage and mutants above their bars), constraints for both modes, every layout stage
-through GDS and the hand-off views, timing in both modes at all corners, the clock trees, routing, slew and
-capacitance, equivalence with the RTL, the scan shift and four-state simulations on the final database,
-the recurrence stage balance, and `make signoff` in one piece with exit status 0.
+Closed in R29 and R30, on top of R24's closure (the specification and the NumPy model, the frozen RTL,
+the testbench, constraints for both modes, every layout stage through GDS, timing, clock trees, routing,
+equivalence, the scan shift and four-state simulations): findings R13 to R20 of the Sora-BTAG design review
+(SRAM enables held low in scan shift, clock gates at their registers, hold and slew margins, 640 spare
+cells, lock and record judged, ten planted faults all caught, the views check and the committed views that
+the rebuilt check compares, the layout pictures, the `scan_en` arrival); the ring flag crossing bounded to
+2 ns, with two bench runs that fail at the old 10 ns bound; and a stage-slack report and ECO balance over
+every register that ends a recurrence stage, checked for completeness.
 
-Open: the closure of findings R13 to R20 of the Sora-BTAG design review. Done and built in R28: the SRAM
-enables held low during scan shift (R13, commit `fa8f28d`, proven equal to `f0c7650` in functional mode,
-runs record R26), clock gates placed at their registers (R14, clock-gate slew 33.4 ps at TT in R27), hold
-and slew margins (R15), 640 spare cells (R16), lock and record judged in `make signoff` (R17, both PASS in
-R28), ten planted faults and a views check (R18), the layout pictures (R19) and the `scan_en` arrival in
-the targets report (R20). Still open: the register clock slew miss above, the faults check's one unjudged
-fault, the rebuilt check (the LEF and both Liberty models from R28 are committed in `views/` since
-`55dcc21`, and no build has compared them yet), and a release build. The run history, the CI runs and the
-flow's known weaknesses are kept in `runs/`.
+Open: no release run has passed yet (`signoff run --release`); the runs table gives the newest one. The
+known weaknesses of the flow, the bench and the model are listed in `runs/`, with the run history and the
+CI runs.
 
 ## What you need
 
@@ -94,8 +93,8 @@ sets the tool threads and `LANES` (default 4) the lane count.
 
 `make views` writes the views of the routed block into `build/sora_btag/views/`: GDS, abstract LEF, SS
 and FF Liberty (each in a session of its own), netlist, SPEF, and the SDC of the `func` and `shift` modes.
-A `views/` folder in the repository will carry the LEF and both Liberty files as generated views, copied
-there from a build. The Sora-BTAG integration notes in `doc/` give the pin map, clocks, budgets, resets,
+The `views/` folder carries R29's LEF and both Liberty files, copied from that build as `make
+views-commit` copies them. The sign-off command's rebuilt check compares them with each new build. The Sora-BTAG integration notes in `doc/` give the pin map, clocks, budgets, resets,
 configuration load, scan, power and the hold margin.
 
 ## Where things are
