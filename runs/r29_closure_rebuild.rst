@@ -117,6 +117,32 @@ product stage's worst end in this layout, so its slack is at least
 141.7 ps. ``make stage-slack-bad`` runs the report with the old list and
 fails, naming the 4 flags and the 32 hold bits (36 registers in no stage).
 
+Ring flag runs
+--------------
+
+The bench's two ring flag runs (``flag_guard``, a first-of-event word
+50.1 ns after the last shifting edge, and ``flag_reset``, the word in cycle
+``b + 2`` after a 48-cycle core reset that cuts a load together with a ring
+reset) delay the flag by the bound read from the SDC. At ``e543858``,
+``make bench`` and ``make bench-flag-bad`` (the old 10 ns bound) gave::
+
+   test=flag_guard,flag_delay_ns=2.0        PASS    0.19 s  FIGURE event_latency_cycles 803
+   test=flag_reset,flag_delay_ns=2.0        PASS    0.15 s  FIGURE event_latency_cycles 803
+   11 passed, 0 failed
+
+   test=flag_guard,flag_delay_ns=10.0       FAIL    0.08 s  FIGURE event_latency_cycles 803
+       MISMATCH run flag_guard cycle 11144 (vector 11138): score_err 000 expected (mask 111), seen 100
+   test=flag_reset,flag_delay_ns=10.0       FAIL    0.06 s  FIGURE event_latency_cycles 803
+       MISMATCH run flag_reset cycle 6524 (vector 6518): score_err 000 expected (mask 111), seen 100
+   2 of 2 runs failed on a mismatch
+
+With 10 ns each event after the load or the resets is refused (no score
+words, ``score_err`` bit 2). A sweep of the delay in the bench passed
+``flag_guard`` up to 7.0 ns and failed it from 7.2 ns, and passed
+``flag_reset`` at 9.5 ns and failed it at 9.7 ns. At 2 ns the word is
+taken 5 core cycles (``flag_guard``) and 7 core cycles (``flag_reset``)
+after the guard allows it.
+
 Project scripts
 ---------------
 
