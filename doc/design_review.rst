@@ -8,8 +8,9 @@ runs R24 and R25 with the RTL frozen at ``f0c7650``, was then read against
 the requirements in the same way (findings R13 to R20). Each finding below
 was shown with a concrete failing case, and its fix is part of the
 Sora-BTAG specification or the flow. A row stays open until the test or run
-that covers it exists and passes. The release build is the next ``make
-signoff`` from a clean clone, and it has not been run yet.
+that covers it exists and passes. The release build is R29, ``make
+signoff`` from a clean clone of ``3ad8e91``, signed off with the release
+bars at ``e6b90c2`` (runs R30 and R31).
 
 Bench runs are named by their plusargs (``test=workload`` and so on). The
 workload run sends sustained back-to-back events with null tracks, empty
@@ -182,7 +183,7 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        measures clock slew on every clock-gate and SRAM clock pin as well
        as on registers.
      - targets report of the release build
-     - partly closed: clock-gate slew 33.4 ps at TT in R27's targets report, with every gate moved to its registers; the register clock slew at TT still misses in R28 (65.955 ps at spare flops), fixed in the flow since ``2f54245`` and tried on the clock-tree stage only; R28's targets report gives 34.9 ps at clock gates and 43.3 ps at SRAM clock pins
+     - closed: every gate moved to its registers; R29's targets report gives 48.6 ps at register clock pins (spare flops included), 45.4 ps at clock gates and 43.0 ps at SRAM clock pins at TT
    * - R15
      - R24 signs off with hold +1.45 ps at FF (track input to a
        track-buffer data pin) and a worst slew of 0.3191 ns against
@@ -193,7 +194,7 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        modes at sign-off, and repairs slew with a 10% margin, to at most
        0.29 ns routed at SS.
      - sign-off figures of the release build
-     - closed: R28 signs off hold at +11.4 ps at FF in both modes and a worst slew of 0.277 ns at SS
+     - closed: R29 signs off hold at +11.9 ps at FF in both modes and a worst slew of 0.268 ns at SS
    * - R16
      - The layout holds no unused gates, so a functional fix after release
        must change the base layers.
@@ -204,7 +205,7 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        them with a reason.
      - placement report of the release build (count and spread of the
        spares)
-     - closed in R27 and R28: 640 spares (0.96%), every core point within 28.4 um of a spare flop (R27 placement report); the structure check finds nothing to list, and an ``[[allow]]`` entry for them fails as matching no finding
+     - closed in R27 to R29: 640 spares (0.96%), every core point within 28.4 um of a spare flop (R29 placement report); the structure check finds nothing to list, and an ``[[allow]]`` entry for them fails as matching no finding
    * - R17
      - Every ``make signoff`` ran from a clone without the locked files
        beside it (lock N/A) and with ``--record`` (record N/A), so no
@@ -216,7 +217,7 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        accepted change. The release build runs where the locked files are
        beside the clone.
      - lock and record PASS in the release build
-     - closed: lock and record PASS in R28, ``make signoff`` from a clean clone beside the locked files
+     - closed: lock and record PASS in R28, and in R30 and R31 on R29's build, each beside the locked files
    * - R18
      - A change to the pin placement or the views script would alter the
        LEF or Liberty that integration uses with no check failing. The
@@ -228,7 +229,7 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        input for each of the project's own scripts and undo the fixes of
        R2, R4, R5, R6 and R13.
      - rebuilt and faults PASS in the release build
-     - partly closed: faults 9 of 10 in R28 (``slvt_share`` unjudged while the targets report fails); views committed from R28 with ``[[rebuilt]]`` entries at ``55dcc21``, not yet compared by a build
+     - closed: faults 10 of 10 and rebuilt 3 of 3 in R30 and R31, with R29's views committed
    * - R19
      - The README runs to several pages of CI and run history, and the
        routed picture is one solid layer colour, so neither the units'
@@ -238,7 +239,7 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        placement coloured by unit, of the clock tree and of the routed
        signal layers, each naming its run.
      - README of the release, with pictures from the release build
-     - closed: README of the hand-off form and the three pictures of R28 in ``runs/``
+     - closed: README of the hand-off form and the three pictures of R29 in ``runs/``
    * - R20
      - ``scan_en`` reaches 8,586 scan flops and the clock gates, but it is
        held by case analysis in both sign-off modes and is false in the

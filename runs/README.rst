@@ -425,6 +425,16 @@ routed). A dash means the stage was not reached.
      - \-
      - \-
 
+   * - R31: ``signoff run --release`` on R29's build at ``e6b90c2`` (``r29_closure_rebuild.rst``)
+     - ``fa8f28d``
+     - release sign-off
+     - SIGNOFF PASS (31 checks), release
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
 Build of record
 ===============
 
@@ -434,7 +444,8 @@ peak memory 25.3 GB. Its own sign-off run failed on the views committed
 from R28, on two planted faults whose scripts could not build, and on the
 record figure that the flag's new bound changes. Once those were mended in
 files that no layout stage reads, the same build was signed off at commit
-``e6b90c2`` (R30): SIGNOFF PASS, with every project script passing. Its
+``e6b90c2`` (R30): SIGNOFF PASS, with every project script passing. The
+release bars passed on it too (R31, ``signoff run --release``). Its
 record (``r29_closure_rebuild.rst``) gives the figures beside R28's.
 
 Before R29, R24 was the build of record. R24 is ``make signoff`` in one piece from a clean clone of commit

@@ -180,3 +180,11 @@ reset), stage slack (68.9 ps, 1,946 registers of the two units in exactly
 one stage or on the list of registers that end none), targets (all met,
 ``runs/r30_targets.rpt``, the ring flag crossing at 131.7 ps of its 2 ns
 with setup) and the views check (every port group within 15 ps).
+
+Release bars (R31)
+------------------
+
+R31 is ``signoff run --release`` on the same build and commit, 1,265 s.
+It gave ``SIGNOFF PASS sora_btag: 31 passed; not applicable: frozen,
+antenna, levels``, with the report's release flag set and nothing left
+unrun.

@@ -58,9 +58,9 @@ the rebuilt check compares, the layout pictures, the `scan_en` arrival); the rin
 2 ns, with two bench runs that fail at the old 10 ns bound; and a stage-slack report and ECO balance over
 every register that ends a recurrence stage, checked for completeness.
 
-Open: no release run has passed yet (`signoff run --release`); the runs table gives the newest one. The
-known weaknesses of the flow, the bench and the model are listed in `runs/`, with the run history and the
-CI runs.
+The release bars passed on the same build and commit: `signoff run --release` gave SIGNOFF PASS with
+nothing open (run R31, 31 checks). Open: nothing that the sign-off command judges. The known weaknesses of
+the flow, the bench and the model are listed in `runs/`, with the run history and the CI runs.
 
 ## What you need
 
