@@ -160,9 +160,12 @@ Sign-off at e6b90c2 (R30)
 -------------------------
 
 R30 is ``make signoff-run`` on R29's build in the same folder, after a pull
-to commit ``e6b90c2``, at 12 threads: 1,949 s. The commits after ``3ad8e91``
-change no input of a layout stage (``stages.tcl`` now finds the registers
-in the database, and finds the same 1,946). Excerpt::
+to commit ``e6b90c2``, at 12 threads: 1,949 s. Of the commits after
+``3ad8e91`` only one changes a file that a layout stage reads:
+``stages.tcl``, whose register check the ECO stage runs, now finds the
+registers in the database without the timer. It finds the same 1,946
+registers and end pins on R29's database, so no stage was run again.
+Excerpt::
 
    PASS  rebuilt      3 of 3 items passed, 1 s
    PASS  bench        15 of 15 items passed, 72 s

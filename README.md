@@ -12,10 +12,11 @@ every 400 core cycles.
 The block is signed off. The sign-off command gave SIGNOFF PASS in run R30 (31 checks passed; frozen,
 antenna and levels had nothing to judge), at commit `e6b90c2` on the build of run R29: `make signoff` in one
 piece from a clean clone of commit `3ad8e91` beside the locked limits, RTL at `fa8f28d`, 6,109 s at
-12 threads. The commits between `3ad8e91` and `e6b90c2` change no input of the layout stages. They add
-the bench's ring flag runs, fix two planted faults' scripts, let the stage-list check find registers
-without the timer (the same 1,946 registers on R29's database), add the ring flag line to the targets
-report, and commit R29's views and recorded figures. The project's own scripts passed on the same build
+12 threads. The commits between `3ad8e91` and `e6b90c2` add the bench's ring flag runs, fix two planted
+faults' scripts, add the ring flag line to the targets report, and commit R29's views and recorded
+figures. The one layout-stage input that they change is the stage list's register check, which the ECO
+stage reads. It now finds the registers without the timer, and it finds the same 1,946 registers and
+end pins on R29's database, so no layout stage was run again. The project's own scripts passed on the same build
 at `e6b90c2`. Figures below are R29's unless the row names another run, and later commits change only
 documents and records.
 
