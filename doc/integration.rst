@@ -18,7 +18,7 @@ Liberty models are the ones in ``views/``. The block is signed off, since
 the sign-off command gave SIGNOFF PASS on this build (run R30). Every
 figure below names the run that made it. Figures that name R24 or R25 (``make
 signoff`` at ``ab9b6fe`` and ``3168f44``, with equal results) come from
-earlier builds of the same RTL without the memory enable gates and can
+earlier builds, of the RTL before the memory enable gates, and can
 differ from R29's.
 
 Hand-off views
@@ -41,13 +41,12 @@ checkout along with everything else.
    * - ``sora_btag.lef``
      - abstract with every signal pin, ``VDD`` and ``VSS`` on M9, and an
        obstruction on every layer from M1 to M9 over the whole block except
-       a 2.371 um strip along the south edge
+       a 2.686 um strip along the south edge
    * - ``sora_btag_ss.lib``, ``sora_btag_ff.lib``
      - timing models of the functional mode at SS (0.63 V, 100 C) and FF
        (0.77 V, 0 C), each written in a session with only its own corner
-       loaded (named ``sora_btag_slow.lib`` and ``sora_btag_fast.lib`` in
-       R24). The arcs start at the clock pins, so they include the block's
-       clock insertion delay.
+       loaded. The arcs start at the clock pins, so they include the
+       block's clock insertion delay.
    * - ``sora_btag.v``
      - final netlist with the scan flops and chains
    * - ``sora_btag.spef``
@@ -68,7 +67,7 @@ Pins
 
 Every signal pin is 0.192 um deep at the die edge and as wide as one wire of
 its layer (0.024 um on M4 and M5, 0.032 um on M6 and M7). Coordinates are
-from the LEF of R24, with the origin at the south-west corner of the die.
+from the LEF of R29, with the origin at the south-west corner of the die.
 No pin is on the south edge.
 
 .. list-table:: Pins by edge
@@ -128,11 +127,11 @@ Clocks
    * - ``core_clk``
      - 1.0 GHz
      - 100 MHz
-     - pin capacitance 6.6 fF at SS (R24 Liberty)
+     - pin capacitance 6.5 fF at SS (R29 Liberty)
    * - ``ring_clk``
      - 100 MHz
      - 100 MHz
-     - asynchronous to ``core_clk`` in both modes; pin capacitance 15.8 fF
+     - asynchronous to ``core_clk`` in both modes; pin capacitance 16.8 fF
        at SS
 
 The block's constraints take 30 ps of setup uncertainty on ``core_clk``,
@@ -144,9 +143,9 @@ Each clock has its own tree inside the block. Your chip's tree must deliver
 the clock edge to the block pin early by the block's insertion delay, so
 that the block's registers and the chip registers that talk to them see the
 edge together. The table gives the insertion delay from the pin to the
-register clock pins in R24 (final database with its SPEF).
+register clock pins in R29 (final database with its SPEF).
 
-.. list-table:: Insertion delay, pin to registers (R24 targets and clock reports)
+.. list-table:: Insertion delay, pin to registers (R29 targets and clock reports)
    :header-rows: 1
    :widths: 16 10 12 14 14 14 20
 
@@ -159,48 +158,48 @@ register clock pins in R24 (final database with its SPEF).
      - Spread (ps)
    * - ``core_clk``
      - SS
-     - 4,863
-     - 298.6
+     - 4,920
      - 286.5
-     - 310.6
-     - 24.2
+     - 271.9
+     - 299.9
+     - 28.0
    * - ``core_clk``
      - FF
-     - 4,863
-     - 154.7
-     - 145.7
-     - 164.3
-     - 18.6
+     - 4,920
+     - 148.8
+     - 140.4
+     - 157.9
+     - 17.5
    * - ``ring_clk``
      - SS
-     - 3,723
-     - 352.4
-     - 340.0
-     - 367.4
-     - 27.4
+     - 3,746
+     - 356.5
+     - 344.9
+     - 367.9
+     - 23.1
    * - ``ring_clk``
      - FF
-     - 3,723
-     - 182.5
-     - 176.4
-     - 194.9
-     - 18.5
+     - 3,746
+     - 185.2
+     - 178.1
+     - 200.6
+     - 22.5
 
 The port budgets below count from the mean clock arrival at the registers
-on port paths. In R24's sign-off that mean is 278.6 ps (SS), 207.0 ps (TT)
-and 166.0 ps (FF) on ``core_clk``, over 1,135 port registers, and 329.2,
-244.0 and 195.7 ps on ``ring_clk``. Every port register lies within
-11.2 ps of its clock's mean at SS (R24 sign-off clock check). Balance your
+on port paths. In R29's sign-off that mean is 267.4 ps (SS), 198.9 ps (TT)
+and 159.6 ps (FF) on ``core_clk``, over 1,135 port registers, and 333.4,
+247.2 and 198.4 ps on ``ring_clk``. Every port register lies within
+10.9 ps of its clock's mean at SS (R30 sign-off clock check). Balance your
 tree to the port-register mean, because that is where the budgets start.
 
 Port budgets and loads
 ======================
 
-The block meets its side of each budget at sign-off (R24). Your side is the
+The block meets its side of each budget at sign-off (R30). Your side is the
 outside delay, counted from the mean clock arrival at the block's port
 registers. Every minimum outside delay is 0, so an input may change no
 earlier than that arrival, and the block holds every output until at least
-that arrival (R24: +43.9 ps of output hold at FF, on ``score_data[28]``).
+that arrival (R30: +39.3 ps of output hold at FF, on ``bus_out[319]``).
 Sign-off drove every input with ``BUFx4_ASAP7_75t_L`` and loaded every
 output with 10 fF. The Liberty views are written without the input driver,
 so your own drivers are counted when you time the chip.
@@ -368,15 +367,15 @@ y = 2.961 to 97.209 um. The ``VDD`` straps are centred at x = 6.76 +
 Connect your grid to them by continuing the M9 straps on the same x or from
 the Pad layer above through V9.
 
-R24 drew 45.2 mW on the workload run at TT (an estimate, counting 2 mW for
-each SRAM macro). Its static drop at TT, with ideal supplies on the 18 M9
+R29 draws 45.63 mW on the workload run at TT, of which 24.7 mW is the
+four SRAM macros' typical views (an estimate, R30 sign-off). Its static drop at TT, with ideal supplies on the 18 M9
 pin shapes of each net, was 1.84% on ``VDD`` (12.9 mV) and 2.36% on ``VSS``
 (16.5 mV), worst at ``u_state_mem/u_state_lo``, against the block's limit of
 3% per rail. These figures rest on the SRAM power estimate.
 
 The block's drop adds to the drop of your grid up to its M9 pins. Share the
 supply budget so that the chip's part leaves the block its full 3% per
-rail, not only the figure of R24, because a rebuild can move it.
+rail, not only the figure of R29, because a rebuild can move it.
 
 Hold margin for flat timing
 ===========================
@@ -419,7 +418,7 @@ hold), which the block's constraints derate by 10% at every corner. Every
 figure that rests on them is an estimate: the block's Liberty arcs through
 the SRAMs, the hold margin above, the power and the IR drop. The platform
 has no layout for them either, so the block's DRC and LVS took them as black
-boxes from their LEF (R24 sign-off), and your chip's layout checks must do
+boxes from their LEF (R30 sign-off), and your chip's layout checks must do
 the same or merge real macros.
 
 Scan
@@ -429,7 +428,7 @@ The block has eight scan chains of ``SDFHx1`` flops, stitched in placement
 order. ``scan_in[i]`` starts chain ``i`` and ``scan_out[i]`` ends it. A chain
 never mixes the two clocks.
 
-.. list-table:: Scan chains (R24)
+.. list-table:: Scan chains (R29)
    :header-rows: 1
    :widths: 16 20 16 48
 
@@ -455,12 +454,12 @@ clock pins with the same 100 MHz shift clock. Every clock gate is then
 open. One load takes 1,241 shift cycles (12.41 us), set by the ring chains.
 ``SDFH`` has only an inverted output, so a bit shifted into a chain of
 ``N`` flops leaves ``N`` cycles later, inverted when ``N`` is odd. The
-chains hold 8,586 flops in all (R24).
+chains hold 8,586 flops in all (R29).
 
 ``scan_en`` is static in each mode, and the block's constraints hold it by
 case analysis in both sign-off modes, so sign-off does not time it
 (Sora-BTAG design review, finding R20). Its pin loads your driver with
-17.7 fF at SS (R24 Liberty), and inside the block it reaches the scan
+20.5 fF at SS (R29 Liberty), and inside the block it reaches the scan
 enable of every scan flop and every clock gate. Give it the budget of every
 port in shift mode: it must reach the pin no later than 4 ns after the
 shift clock edge that launches it, counted from the mean clock arrival at
