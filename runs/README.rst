@@ -435,6 +435,16 @@ routed). A dash means the stage was not reached.
      - \-
      - \-
 
+   * - R32: clean rebuild at ``3ae7930``, ``make signoff`` beside the locked files (``r32_final_rebuild.rst``)
+     - ``fa8f28d``
+     - GDS, views, sign-off (FAIL: rebuilt only, views differ from R29's)
+     - +29.5 (SS)
+     - 0
+     - +30.4 (SS), +10.1 (FF)
+     - 0
+     - 0 router violations
+     - 10,295 um2; stage spread 66.2 ps
+
 Build of record
 ===============
 
@@ -526,7 +536,10 @@ Known weaknesses of the flow
 
 The global-route stage has not always repeated exactly from run to run, so
 a rebuild need not make the routed database that a record describes (runs
-records R08, R13 and R16). R25 did repeat R24 at the same inputs and thread
+records R08, R13, R16 and R32). R32, a clean rebuild at equal inputs and
+thread count to R29's layout stages, matched R29 through the clock tree and
+parted at global route, so its views missed the committed ones by more than
+the rebuilt check's 1%. R25 did repeat R24 at the same inputs and thread
 count, but two equal runs cannot show that every rebuild will. R24's stage
 reports matched R22's through the global route stage at the same thread
 count, but its global routes differed in a few segments, and its stage
@@ -602,6 +615,12 @@ named. Where a row says so, the run was on a fresh clone with an empty
      - Time
      - CI_THREADS
      - Beside
+   * - ``14dccaa``
+     - R31's records and the release statuses; only documents and records
+       change after ``e6b90c2``. Fresh clone, empty HOME.
+     - 662 s (11 min)
+     - 3
+     - R32's placement at 12 threads
    * - ``e6b90c2``
      - R29's records, views and recorded figures, the fault and stage-list
        fixes. Later commits change only documents and records. Fresh

@@ -60,7 +60,11 @@ the rebuilt check compares, the layout pictures, the `scan_en` arrival); the rin
 every register that ends a recurrence stage, checked for completeness.
 
 The release bars passed on the same build and commit: `signoff run --release` gave SIGNOFF PASS with
-nothing open (run R31, 31 checks). Open: nothing that the sign-off command judges. The known weaknesses of
+nothing open (run R31, 31 checks). Open: a clean rebuild from the final flow commit, R32 at `3ae7930`,
+gave SIGNOFF FAIL on the rebuilt check alone (30 checks passed). Its layout matched R29's through the
+clock tree, but the global route stage did not repeat, and its Liberty views differ from the committed
+ones by more than 1% in about 1,800 entries (a few ps on port arcs). The signed-off layout is therefore
+R29's, and a rebuild reproduces it only within those differences (runs record R32). The known weaknesses of
 the flow, the bench and the model are listed in `runs/`, with the run history and the CI runs.
 
 ## What you need
