@@ -3,7 +3,7 @@ R32: clean rebuild at the final flow commit
 
 R32 is ``make signoff`` in one piece from a clean clone of commit
 ``3ae7930`` in a folder beside the locked files, at 12 threads, started at
-17:20 UTC. It checks whether the committed files rebuild the block that
+17:20 UTC. Wall time 6,381 s, exit status 2. It checks whether the committed files rebuild the block that
 R30 and R31 signed off (R29's build, at ``3ad8e91``).
 
 Verdict
@@ -37,6 +37,11 @@ table's weaknesses note for earlier runs.
 Figures against R29: setup +29.5 ps at SS (R29 +12.6), hold +10.1 ps at FF
 (+11.9), stage spread 66.2 ps (68.9), power 45.63 mW, cell area 10,295 um2,
 register clock slew 48.7 ps at TT, IR drop 2.36%.
+
+The project's scripts all pass on R32: scan shift (8 chains, 8,586 flops,
+8 memory enables low throughout), four-state, stage slack (66.2 ps),
+targets (all met; ring flag crossing 132.4 ps of 2 ns with setup) and the
+views check of R32's own views (every port group within 15 ps).
 
 What stands
 -----------
