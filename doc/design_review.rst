@@ -8,9 +8,11 @@ runs R24 and R25 with the RTL frozen at ``f0c7650``, was then read against
 the requirements in the same way (findings R13 to R20). Each finding below
 was shown with a concrete failing case, and its fix is part of the
 Sora-BTAG specification or the flow. A row stays open until the test or run
-that covers it exists and passes. The release build is R29, ``make
-signoff`` from a clean clone of ``3ad8e91``, signed off with the release
-bars at ``e6b90c2`` (runs R30 and R31).
+that covers it exists and passes. The build of record is R29, ``make
+signoff`` from a clean clone of ``3ad8e91``, on which the sign-off command
+alone gave SIGNOFF PASS, with the release bars, at ``e6b90c2`` (runs R30
+and R31). The block is not signed off, since a clean rebuild does not
+reproduce R29's layout and fails the rebuilt check (run R32).
 
 Bench runs are named by their plusargs (``test=workload`` and so on). The
 workload run sends sustained back-to-back events with null tracks, empty

@@ -14,8 +14,10 @@ you how to place, clock, power and time the block in a chip.
 
 This guide describes the build of record, R29 (``make signoff`` from a
 clean clone of commit ``3ad8e91``, RTL at ``fa8f28d``), whose LEF and
-Liberty models are the ones in ``views/``. The block is signed off, since
-the sign-off command gave SIGNOFF PASS on this build (run R30). Every
+Liberty models are the ones in ``views/``. The block is not signed off: a
+clean rebuild does not reproduce R29's layout, so its views miss the
+committed ones and the sign-off command's rebuilt check fails (run R32).
+The sign-off command alone gave SIGNOFF PASS on R29's build (run R30). Every
 figure below names the run that made it. Figures that name R24 or R25 (``make
 signoff`` at ``ab9b6fe`` and ``3168f44``, with equal results) come from
 earlier builds, of the RTL before the memory enable gates, and can

@@ -325,7 +325,9 @@ class Framing:
     config:     a configuration, or a list of (cycle, configuration); an event uses
                 the last entry whose cycle is at or before its open cycle
     resets:     half-open (start, stop) cycles with core_rst_n low at the pin; the
-                reset inside is asserted CORE_RESET_LAG cycles later on both ends
+                reset inside is asserted CORE_RESET_LAG cycles later on both ends, and
+                a track word from the cycle after the first low cycle on is dropped
+                without an error, since the design judges it when the reset inside acts
     ring_flag:  half-open (start, stop) cycles with the synchronized ring flag high
     guard_init: guard counter in cycle 0 (the RTL counter starts random)
 
@@ -355,6 +357,7 @@ class Framing:
                 raise ValueError("two words in cycle %d" % cycle)
             self.words[cycle] = word
         self.reset_cycles = _cycle_set(resets, CORE_RESET_LAG)
+        self.drop_cycles = _cycle_set(resets, 1)
         self.flag_cycles = _cycle_set(ring_flag)
 
         # Run past the last input until every event has left
@@ -421,7 +424,7 @@ class Framing:
                 self._close(window, cycle)
                 window = None
 
-            if cycle in self.words:
+            if cycle in self.words and cycle not in self.drop_cycles:
                 features, jet, rank, first = unpack_track_word(self.words[cycle])
                 if first:
                     if window is not None and cycle < window["open"] + self.early:

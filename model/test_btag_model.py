@@ -590,6 +590,23 @@ class FramingFourPhases(unittest.TestCase):
         framing = self.run_framing([first(100)], ring_flag=[(920, 921)])
         self.assertFalse(framing.events[0]["undefined"])
 
+    def test_word_after_reset_pin(self):
+        """Core reset sampled low from cycle a = 100: a word in a + 1 is dropped without an error,
+        a word in a is still classified (Sora-BTAG interface, Resets at the ports)"""
+        def framing(words):
+            return model.Framing(words, trace_config(), resets=[(100, 148)], phases=4,
+                                 guard_init=model.GUARD_COUNT)
+        for word in (track(101, 1, 14), first(101, 1, 0)):
+            result = framing([first(0), word])
+            self.assertEqual(result.errors, [])
+            self.assertEqual([result.error_bits(cycle) for cycle in range(99, 104)], [0] * 5)
+            self.assertEqual([(event["open"], event["close"]) for event in result.events], [])
+        result = framing([first(0), track(100, 1, 14)])
+        self.assertEqual(result.errors, [(100, 0)])
+        self.assertEqual([result.error_bits(cycle) for cycle in range(99, 104)], [0, 1, 1, 0, 0])
+        result = framing([first(0), first(100, 1, 0)])
+        self.assertEqual(result.errors, [(100, 1)])
+
 
 if __name__ == "__main__":
     unittest.main(verbosity=2)

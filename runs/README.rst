@@ -453,9 +453,12 @@ clean clone of commit ``3ad8e91``, at 12 threads: 6,109 s (1 h 42 min),
 peak memory 25.3 GB. Its own sign-off run failed on the views committed
 from R28, on two planted faults whose scripts could not build, and on the
 record figure that the flag's new bound changes. Once those were mended in
-files that no layout stage reads, the same build was signed off at commit
-``e6b90c2`` (R30): SIGNOFF PASS, with every project script passing. The
-release bars passed on it too (R31, ``signoff run --release``). Its
+files that no layout stage reads, the sign-off command alone gave
+SIGNOFF PASS on the same build at commit ``e6b90c2`` (R30), with every
+project script passing, and the release bars passed on it too (R31,
+``signoff run --release``). Neither is a ``make signoff`` run, and a clean
+rebuild does not reproduce R29's layout (R32), so the block is not signed
+off. Its
 record (``r29_closure_rebuild.rst``) gives the figures beside R28's.
 
 Before R29, R24 was the build of record. R24 is ``make signoff`` in one piece from a clean clone of commit
@@ -576,13 +579,6 @@ equals a path delay on the flag only because the static configuration is
 the ring's one other crossing into the core. The runs model no
 metastability, and their first-of-event word comes 50.1 ns after the last
 shifting edge, not 50.0.
-
-The NumPy model's framing clears on the inside core reset, two cycles after
-the pin, so it classifies a track word in cycle ``a + 1`` of a core reset
-that the RTL drops without an error (seen in the model's error bits by a
-probe while the interface was corrected, not in a bench run). The bench
-checks ``score_err`` only where the bits have settled, so it does not see
-the difference, and the documents give the RTL's behaviour.
 
 Any buffer that the ECO stage adds restarts the router over the whole
 block: about 20 minutes an iteration at 12 threads, and it stopped on a pin

@@ -24,15 +24,22 @@ Cause
 -----
 
 R32's reports equal R29's through the clock-tree stage (placement
-summary, clone report, tree timing). Its global routes differ: hold at SS
-36.8 ps against 36.7 ps and cell area 11,557.7 against 11,557.9 um2 in the
-global-route report. From there the layouts part, and the views differ by
+summary, clone report, tree timing). A line-by-line comparison of the two
+``make signoff`` logs, with paths and times taken out, finds the first
+difference at the end of the clock-tree stage: its ``optimize_mirroring``
+flipped 27,809 cells in R32 against 27,808 in R29 (HPWL after 402,400.9
+against 402,400.8 um), after equal legalization. The global routes then
+differ: hold at SS 36.8 ps against 36.7 ps and cell area 11,557.7 against
+11,557.9 um2 in the global-route report. From there the layouts part, and the views differ by
 more than the check's 1% in about 1,800 SS and 1,400 FF entries, mostly a
 few ps on port constraints and arcs and a few percent on pin loads. No
 file that the stages up to global route read differs between ``3ad8e91``
-and ``3ae7930`` (design.json changed only in its bench runs), so the global
-route stage did not repeat at equal inputs and thread count, as the runs
-table's weaknesses note for earlier runs.
+and ``3ae7930`` (design.json changed only in its bench runs), so the clock-tree
+stage did not repeat at equal inputs and thread count. The OpenROAD
+project's pull request 10573 ("dpl: make optimize_mirroring deterministic")
+gives the mechanism: the command sorts net boxes by wirelength alone, from a
+hash map keyed by heap address, so nets of equal wirelength are taken in an
+order that changes with the heap's addresses from run to run.
 
 Figures against R29: setup +29.5 ps at SS (R29 +12.6), hold +10.1 ps at FF
 (+11.9), stage spread 66.2 ps (68.9), power 45.63 mW, cell area 10,295 um2,

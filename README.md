@@ -9,16 +9,17 @@ every 400 core cycles.
 
 ## Status
 
-The block is signed off. The sign-off command gave SIGNOFF PASS in run R30 (31 checks passed; frozen,
-antenna and levels had nothing to judge), at commit `e6b90c2` on the build of run R29: `make signoff` in one
+The block is not signed off: a clean rebuild does not reproduce R29's layout (the cell mirroring at the end
+of the clock-tree stage and then the global routes differ), so its views miss the committed ones and the
+rebuilt check fails (run R32, `make signoff` from a clean clone of `3ae7930`). No `make signoff` run has
+given SIGNOFF PASS. The figures below are R29's unless the row names another run: `make signoff` in one
 piece from a clean clone of commit `3ad8e91` beside the locked limits, RTL at `fa8f28d`, 6,109 s at
-12 threads. The commits between `3ad8e91` and `e6b90c2` add the bench's ring flag runs, fix two planted
-faults' scripts, add the ring flag line to the targets report, and commit R29's views and recorded
-figures. The one layout-stage input that they change is the stage list's register check, which the ECO
-stage reads. It now finds the registers without the timer, and it finds the same 1,946 registers and
-end pins on R29's database, so no layout stage was run again. The project's own scripts passed on the same build
-at `e6b90c2`. Figures below are R29's unless the row names another run, and later commits change only
-documents and records.
+12 threads, whose own sign-off run gave SIGNOFF FAIL (rebuilt, faults, record). Those three were mended
+in files that no layout stage reads, and the sign-off command alone then gave SIGNOFF PASS on R29's build
+at commit `e6b90c2` (run R30, 31 checks passed; frozen, antenna and levels had nothing to judge), with
+the project's own scripts passing on the same build. The one layout-stage input changed after `3ad8e91`
+is the stage list's register check, which the ECO stage reads; it finds the same 1,946 registers and end
+pins on R29's database.
 
 <img src="runs/r29_routing.png" width="600" alt="Routed signal layers of run R29">
 
@@ -59,12 +60,13 @@ the rebuilt check compares, the layout pictures, the `scan_en` arrival); the rin
 2 ns, with two bench runs that fail at the old 10 ns bound; and a stage-slack report and ECO balance over
 every register that ends a recurrence stage, checked for completeness.
 
-The release bars passed on the same build and commit: `signoff run --release` gave SIGNOFF PASS with
-nothing open (run R31, 31 checks). Open: a clean rebuild from the final flow commit, R32 at `3ae7930`,
-gave SIGNOFF FAIL on the rebuilt check alone (30 checks passed). Its layout matched R29's through the
-clock tree, but the global route stage did not repeat, and its Liberty views differ from the committed
-ones by more than 1% in about 1,800 entries (a few ps on port arcs). The signed-off layout is therefore
-R29's, and a rebuild reproduces it only within those differences (runs record R32). The known weaknesses of
+`signoff run --release` on the same build and commit also gave SIGNOFF PASS (run R31, 31 checks); like
+R30, it is the sign-off command on R29's build, not a `make signoff` run. Open: R32, the clean rebuild
+from the final flow commit `3ae7930`, gave SIGNOFF FAIL on the rebuilt check alone (30 checks passed).
+Its stage reports equal R29's through the clock tree, but the cell mirroring at the end of that stage
+flipped one more instance (27,809 against 27,808), the global routes differ from there, and its Liberty
+views differ from the committed ones by more than 1% in about 1,800 entries (a few ps on port arcs)
+(runs record R32). The known weaknesses of
 the flow, the bench and the model are listed in `runs/`, with the run history and the CI runs.
 
 ## What you need
@@ -72,7 +74,8 @@ the flow, the bench and the model are listed in `runs/`, with the run history an
 - `signoff`, the sign-off command of this machine. It is required: the project's sign-off is its run,
   and only its `SIGNOFF PASS` counts as signed off.
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`,
-  Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make.
+  Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and `setarch` (util-linux), with
+  which the layout stages run OpenROAD without address-space randomization.
 
 ## How to build and test
 
