@@ -3,7 +3,12 @@
 FLOW_BUILD ?= $(CURDIR)/build/sora_btag$(if $(filter-out 4,$(LANES)),_lanes$(LANES))
 FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_SCRIPT_DIR = $(CURDIR)/flow/scripts
-OPENROAD_RUN = openroad -threads $(THREADS) -exit -no_init
+# Each OpenROAD run has address-space randomization turned off (setarch -R), so that a rebuild at the
+# same thread count lays the heap out alike. Some OpenROAD commands take objects in the order of a hash
+# map keyed by heap address (optimize_mirroring sorts nets by wirelength alone, from such a map; OpenROAD
+# pull request 10573), and in R32 that order changed one mirrored cell at the end of the clock-tree stage
+# against R29, from which the routes and the views parted (runs record R32).
+OPENROAD_RUN = setarch $(shell uname -m) -R openroad -threads $(THREADS) -exit -no_init
 
 # Inputs
 export SYNTH_ODB
