@@ -3,11 +3,12 @@
 FLOW_BUILD ?= $(CURDIR)/build/sora_btag$(if $(filter-out 4,$(LANES)),_lanes$(LANES))
 FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_SCRIPT_DIR = $(CURDIR)/flow/scripts
-# Each OpenROAD run has address-space randomization turned off (setarch -R), so that a rebuild at the
-# same thread count lays the heap out alike. Some OpenROAD commands take objects in the order of a hash
-# map keyed by heap address (optimize_mirroring sorts nets by wirelength alone, from such a map; OpenROAD
-# pull request 10573), and in R32 that order changed one mirrored cell at the end of the clock-tree stage
-# against R29, from which the routes and the views parted (runs record R32).
+# Each OpenROAD run has address-space randomization turned off (setarch -R), so that heap addresses
+# change less between rebuilds at one thread count. Some OpenROAD commands take objects in the order of
+# a hash map keyed by heap address. This alone is not enough: optimize_mirroring, which sorts nets by
+# wirelength from such a map (OpenROAD pull request 10573), still flipped one cell more in R33 than in
+# R34 with it, at the end of the clock-tree stage, so the flow mirrors cells with its own mirror_cells
+# (load.tcl) instead (runs record R33).
 OPENROAD_RUN = setarch $(shell uname -m) -R openroad -threads $(THREADS) -exit -no_init
 
 # Inputs
@@ -84,6 +85,9 @@ export BUS_EDGE_BAND = 10.0
 # Repair cells on a bus stage's own nets join its fence before each legalization (runs record R12)
 export FENCE_STAGE_BUFFERS ?= 1
 export FENCE_REACH ?= 10.0
+# Cell mirroring after detailed placement (mirror_cells in load.tcl) leaves out nets with more
+# instance pins than this, as optimize_mirroring does
+export MIRROR_MAX_PINS ?= 100
 
 FLOW_STAGES = 2_floorplan 2_macros 2_pins 2_pdn 2_taps 3_scan_swap 3_spares 3_gpl 3_scan_stitch 3_place
 PLACE_EARLY_DB = $(FLOW_BUILD)/3_scan_stitch.odb

@@ -372,7 +372,7 @@ if {$::env(HOLD_REPAIR)} {
 # Legalize the repair cells
 fence_stage_buffers
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_arrivals 4_cts

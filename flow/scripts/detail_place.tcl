@@ -15,7 +15,7 @@ set_case_analysis 0 $scan_enable
 set_placement_padding -global -left 0 -right 0
 fence_stage_buffers
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 puts "Legal placement: check_placement clean"
 

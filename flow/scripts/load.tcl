@@ -335,3 +335,90 @@ proc fence_stage_buffers {} {
   puts "Fenced bus stages: $added repair cells joined their stage's fence"
   return $added
 }
+
+# Mirror cells about their vertical axis where that does not lengthen their nets, in an order that
+# depends on the database alone. OpenROAD's optimize_mirroring takes nets of equal wirelength in the
+# order of a hash map keyed by heap address, which flipped one cell more in R32 than in R29, and one
+# more in R33 than in R34, at the end of the clock-tree stage (runs records R32 and R33). Here nets are
+# taken longest first, ties by net id; a cell with a pin on the edge of such a net's box is a candidate
+# once, in that order; a candidate is mirrored if the summed half-perimeter of its nets does not grow,
+# else put back. Supply, special and nets of more than MIRROR_MAX_PINS instance pins are left out.
+proc mirror_cells {} {
+  set block [ord::get_db_block]
+  set max_pins $::env(MIRROR_MAX_PINS)
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > $max_pins} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set span([$net getId]) [expr {[$box dx] + [$box dy]}]
+    lappend nets [list $span([$net getId]) [$net getId] $net $box]
+  }
+  set nets [lsort -integer -increasing -index 1 $nets]
+  set nets [lsort -integer -decreasing -index 0 $nets]
+
+  set candidates {}
+  foreach entry $nets {
+    lassign $entry length id net box
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[info exists seen([$inst getId])] || ![$inst isCore] || [$inst isFixed]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if {$ok && ($x == [$box xMin] || $x == [$box xMax] || $y == [$box yMin] || $y == [$box yMax])} {
+        set seen([$inst getId]) 1
+        lappend candidates $inst
+      }
+    }
+  }
+
+  set flip {R0 MY MY R0 MX R180 R180 MX}
+  set before_total 0
+  foreach id [array names span] {
+    incr before_total $span($id)
+  }
+  set mirrored 0
+  foreach inst $candidates {
+    set ids {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [info exists span([$net getId])]} {
+        lappend ids [$net getId] $net
+      }
+    }
+    set before 0
+    foreach {id net} $ids {
+      incr before $span($id)
+    }
+    set orient [$inst getOrient]
+    if {![dict exists $flip $orient]} {
+      continue
+    }
+    $inst setLocationOrient [dict get $flip $orient]
+    set after 0
+    set new {}
+    foreach {id net} $ids {
+      set box [$net getTermBBox]
+      set length [expr {[$box dx] + [$box dy]}]
+      dict set new $id $length
+      incr after $length
+    }
+    if {$after > $before} {
+      $inst setLocationOrient $orient
+    } else {
+      dict for {id length} $new {
+        set span($id) $length
+      }
+      incr mirrored
+    }
+  }
+  set after_total 0
+  foreach id [array names span] {
+    incr after_total $span($id)
+  }
+  puts [format "Mirrored %d of %d candidate cells: net half-perimeter %.1f um to %.1f um (nets of at most %d pins)" \
+    $mirrored [llength $candidates] [microns $before_total] [microns $after_total] $max_pins]
+  return $mirrored
+}
