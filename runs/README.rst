@@ -537,16 +537,21 @@ record R16).
 Known weaknesses of the flow
 ============================
 
-The global-route stage has not always repeated exactly from run to run, so
-a rebuild need not make the routed database that a record describes (runs
-records R08, R13, R16 and R32). R32, a clean rebuild at equal inputs and
-thread count to R29's layout stages, matched R29 through the clock tree and
-parted at global route, so its views missed the committed ones by more than
-the rebuilt check's 1%. R25 did repeat R24 at the same inputs and thread
-count, but two equal runs cannot show that every rebuild will. R24's stage
-reports matched R22's through the global route stage at the same thread
-count, but its global routes differed in a few segments, and its stage
-slacks at sign-off differed from R23's by up to 5.3 ps.
+Rebuilds have not always repeated exactly from run to run, so a rebuild
+need not make the routed database that a record describes (runs records
+R08, R13, R16 and R32). The one cause found is OpenROAD's
+``optimize_mirroring``, whose order of nets of equal wirelength follows heap
+addresses: R32 parted from R29 there, at the end of the clock-tree stage,
+and R33 from R34 with address randomization off (runs record R33). The
+flow now mirrors with its own ``mirror_cells``, whose order is fixed by the
+database. Two rebuilds of that flow (R35 and R36) then wrote equal
+databases through the clock-tree stage; their global-route databases
+differ in the ids of a few pins' access points (same points, same guides,
+same placement and netlist), which OpenROAD's pin access assigns in an order
+that can vary between threads. Whether that reaches the detailed routes is
+in the R35 record. R25 did repeat R24 at the same inputs and thread count,
+and R24's stage reports matched R22's through the global route stage, but
+two equal runs cannot show that every rebuild will.
 
 The stage balance now rests on the ECO stage's Vt swaps. A rebuild that
 lands a stage lower than SLVT cells can recover would miss it again, and
