@@ -8,11 +8,9 @@ runs R24 and R25 with the RTL frozen at ``f0c7650``, was then read against
 the requirements in the same way (findings R13 to R20). Each finding below
 was shown with a concrete failing case, and its fix is part of the
 Sora-BTAG specification or the flow. A row stays open until the test or run
-that covers it exists and passes. The build of record is R29, ``make
-signoff`` from a clean clone of ``3ad8e91``, on which the sign-off command
-alone gave SIGNOFF PASS, with the release bars, at ``e6b90c2`` (runs R30
-and R31). The block is not signed off, since a clean rebuild does not
-reproduce R29's layout and fails the rebuilt check (run R32).
+that covers it exists and passes. The build of record is R37, ``make
+signoff`` from a clean clone of ``8aae5eb``, which gave SIGNOFF PASS and
+repeats the layout and views of R35 (``make signoff`` of ``09cc2bb``).
 
 Bench runs are named by their plusargs (``test=workload`` and so on). The
 workload run sends sustained back-to-back events with null tracks, empty
@@ -47,8 +45,9 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        record R23 and R24), R23: 62.9 ps and R24 (``make signoff`` in
        one piece): 69.6 ps on the final database; with the complete
        stage list (range flag and word hold register added), R29:
-       68.9 ps on the final database
-     - closed (R24, R29)
+       68.9 ps on the final database; with the flow's own cell mirroring,
+       R35 and R37: 65.6 ps
+     - closed (R24, R29, R37)
    * - R2
      - With back-to-back events, the head's read of jet 7 fell in the same
        cycle as the next event's first state read, and one cycle of
@@ -185,7 +184,7 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        measures clock slew on every clock-gate and SRAM clock pin as well
        as on registers.
      - targets report of the release build
-     - closed: every gate moved to its registers; R29's targets report gives 48.6 ps at register clock pins (spare flops included), 45.4 ps at clock gates and 43.0 ps at SRAM clock pins at TT
+     - closed: every gate moved to its registers; R37's targets report gives 48.6 ps at register clock pins (spare flops included), 45.6 ps at clock gates and 43.3 ps at SRAM clock pins at TT
    * - R15
      - R24 signs off with hold +1.45 ps at FF (track input to a
        track-buffer data pin) and a worst slew of 0.3191 ns against
@@ -196,7 +195,7 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        modes at sign-off, and repairs slew with a 10% margin, to at most
        0.29 ns routed at SS.
      - sign-off figures of the release build
-     - closed: R29 signs off hold at +11.9 ps at FF in both modes and a worst slew of 0.268 ns at SS
+     - closed: R37 signs off hold at +10.4 ps at FF in both modes and a worst slew of 0.266 ns at SS
    * - R16
      - The layout holds no unused gates, so a functional fix after release
        must change the base layers.
@@ -219,7 +218,7 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        accepted change. The release build runs where the locked files are
        beside the clone.
      - lock and record PASS in the release build
-     - closed: lock and record PASS in R28, and in R30 and R31 on R29's build, each beside the locked files
+     - closed: lock and record PASS in R28, in R30 and R31 on R29's build, and in R37, each beside the locked files
    * - R18
      - A change to the pin placement or the views script would alter the
        LEF or Liberty that integration uses with no check failing. The
@@ -231,7 +230,7 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        input for each of the project's own scripts and undo the fixes of
        R2, R4, R5, R6 and R13.
      - rebuilt and faults PASS in the release build
-     - closed: faults 10 of 10 and rebuilt 3 of 3 in R30 and R31, with R29's views committed
+     - closed: faults 10 of 10 and rebuilt 3 of 3 in R37, a clean ``make signoff``, with R35's views committed (and in R30 and R31 on R29's build)
    * - R19
      - The README runs to several pages of CI and run history, and the
        routed picture is one solid layer colour, so neither the units'
@@ -241,7 +240,7 @@ jets, arrival offsets of -4 to +8 cycles and configuration reloads.
        placement coloured by unit, of the clock tree and of the routed
        signal layers, each naming its run.
      - README of the release, with pictures from the release build
-     - closed: README of the hand-off form and the three pictures of R29 in ``runs/``
+     - closed: README of the hand-off form and the three pictures of R37 in ``runs/``
    * - R20
      - ``scan_en`` reaches 8,586 scan flops and the clock gates, but it is
        held by case analysis in both sign-off modes and is false in the

@@ -12,16 +12,15 @@ with ``LANES`` = 4, so it takes one event every 400 core cycles. What the
 ports do cycle by cycle is in the Sora-BTAG interface, and this guide tells
 you how to place, clock, power and time the block in a chip.
 
-This guide describes the build of record, R29 (``make signoff`` from a
-clean clone of commit ``3ad8e91``, RTL at ``fa8f28d``), whose LEF and
-Liberty models are the ones in ``views/``. The block is not signed off: a
-clean rebuild does not reproduce R29's layout, so its views miss the
-committed ones and the sign-off command's rebuilt check fails (run R32).
-The sign-off command alone gave SIGNOFF PASS on R29's build (run R30). Every
-figure below names the run that made it. Figures that name R24 or R25 (``make
-signoff`` at ``ab9b6fe`` and ``3168f44``, with equal results) come from
-earlier builds, of the RTL before the memory enable gates, and can
-differ from R29's.
+This guide describes the build of record, R37 (``make signoff`` from a
+clean clone of commit ``8aae5eb``, RTL at ``fa8f28d``), which gave SIGNOFF
+PASS. Its LEF and Liberty models equal the ones in ``views/``, which R35,
+the ``make signoff`` of the same flow one commit earlier, wrote. The
+figures below come from R35's build, which R37 repeats (the same routed
+block and views). Every figure names the run that made it. Figures that
+name R24 or R25 (``make signoff`` at ``ab9b6fe`` and ``3168f44``, with
+equal results) come from earlier builds, of the RTL before the memory
+enable gates, and can differ from R35's.
 
 Hand-off views
 ==============
@@ -43,7 +42,7 @@ checkout along with everything else.
    * - ``sora_btag.lef``
      - abstract with every signal pin, ``VDD`` and ``VSS`` on M9, and an
        obstruction on every layer from M1 to M9 over the whole block except
-       a 2.686 um strip along the south edge
+       a 2.731 um strip along the south edge (R35)
    * - ``sora_btag_ss.lib``, ``sora_btag_ff.lib``
      - timing models of the functional mode at SS (0.63 V, 100 C) and FF
        (0.77 V, 0 C), each written in a session with only its own corner
@@ -69,7 +68,7 @@ Pins
 
 Every signal pin is 0.192 um deep at the die edge and as wide as one wire of
 its layer (0.024 um on M4 and M5, 0.032 um on M6 and M7). Coordinates are
-from the LEF of R29, with the origin at the south-west corner of the die.
+from the LEF of R35, with the origin at the south-west corner of the die.
 No pin is on the south edge.
 
 .. list-table:: Pins by edge
@@ -129,7 +128,7 @@ Clocks
    * - ``core_clk``
      - 1.0 GHz
      - 100 MHz
-     - pin capacitance 6.5 fF at SS (R29 Liberty)
+     - pin capacitance 6.5 fF at SS (R35 Liberty)
    * - ``ring_clk``
      - 100 MHz
      - 100 MHz
@@ -145,9 +144,9 @@ Each clock has its own tree inside the block. Your chip's tree must deliver
 the clock edge to the block pin early by the block's insertion delay, so
 that the block's registers and the chip registers that talk to them see the
 edge together. The table gives the insertion delay from the pin to the
-register clock pins in R29 (final database with its SPEF).
+register clock pins in R35 (final database with its SPEF).
 
-.. list-table:: Insertion delay, pin to registers (R29 targets and clock reports)
+.. list-table:: Insertion delay, pin to registers (R35 targets and clock reports)
    :header-rows: 1
    :widths: 16 10 12 14 14 14 20
 
@@ -161,47 +160,47 @@ register clock pins in R29 (final database with its SPEF).
    * - ``core_clk``
      - SS
      - 4,920
-     - 286.5
-     - 271.9
-     - 299.9
-     - 28.0
+     - 286.6
+     - 272.4
+     - 297.9
+     - 25.5
    * - ``core_clk``
      - FF
      - 4,920
      - 148.8
-     - 140.4
-     - 157.9
-     - 17.5
+     - 140.3
+     - 157.7
+     - 17.4
    * - ``ring_clk``
      - SS
      - 3,746
-     - 356.5
-     - 344.9
-     - 367.9
-     - 23.1
+     - 356.9
+     - 344.5
+     - 370.5
+     - 25.9
    * - ``ring_clk``
      - FF
      - 3,746
-     - 185.2
+     - 185.5
      - 178.1
-     - 200.6
-     - 22.5
+     - 203.7
+     - 25.6
 
 The port budgets below count from the mean clock arrival at the registers
-on port paths. In R29's sign-off that mean is 267.4 ps (SS), 198.9 ps (TT)
-and 159.6 ps (FF) on ``core_clk``, over 1,135 port registers, and 333.4,
-247.2 and 198.4 ps on ``ring_clk``. Every port register lies within
-10.9 ps of its clock's mean at SS (R30 sign-off clock check). Balance your
+on port paths. In R35's sign-off that mean is 267.5 ps (SS), 199.0 ps (TT)
+and 159.7 ps (FF) on ``core_clk``, over 1,135 port registers, and 333.8,
+247.6 and 198.7 ps on ``ring_clk``. Every port register lies within
+11.0 ps of its clock's mean at SS (R35 sign-off clock check). Balance your
 tree to the port-register mean, because that is where the budgets start.
 
 Port budgets and loads
 ======================
 
-The block meets its side of each budget at sign-off (R30). Your side is the
+The block meets its side of each budget at sign-off (R35). Your side is the
 outside delay, counted from the mean clock arrival at the block's port
 registers. Every minimum outside delay is 0, so an input may change no
 earlier than that arrival, and the block holds every output until at least
-that arrival (R30: +39.3 ps of output hold at FF, on ``bus_out[319]``).
+that arrival (R35: +39.2 ps of output hold at FF, on ``bus_out[319]``).
 Sign-off drove every input with ``BUFx4_ASAP7_75t_L`` and loaded every
 output with 10 fF. The Liberty views are written without the input driver,
 so your own drivers are counted when you time the chip.
@@ -369,23 +368,23 @@ y = 2.961 to 97.209 um. The ``VDD`` straps are centred at x = 6.76 +
 Connect your grid to them by continuing the M9 straps on the same x or from
 the Pad layer above through V9.
 
-R29 draws 45.63 mW on the workload run at TT, of which 24.7 mW is the
-four SRAM macros' typical views (an estimate, R30 sign-off). Its static drop at TT, with ideal supplies on the 18 M9
+R35 draws 45.64 mW on the workload run at TT, of which 24.7 mW is the
+four SRAM macros' typical views (an estimate, R35 sign-off). Its static drop at TT, with ideal supplies on the 18 M9
 pin shapes of each net, was 1.84% on ``VDD`` (12.9 mV) and 2.36% on ``VSS``
 (16.5 mV), worst at ``u_state_mem/u_state_lo``, against the block's limit of
 3% per rail. These figures rest on the SRAM power estimate.
 
 The block's drop adds to the drop of your grid up to its M9 pins. Share the
 supply budget so that the chip's part leaves the block its full 3% per
-rail, not only the figure of R29, because a rebuild can move it.
+rail, not only the figure of R35, because a rebuild can move it.
 
 Hold margin for flat timing
 ===========================
 
-R29's worst hold slack is +11.9 ps at FF in both modes, on a scan hop from
+R35's worst hold slack is +10.4 ps at FF in both modes, on a scan hop from
 ``u_seq/stage_phase[1][0]`` to the scan input of
-``u_recur/g_lane[1].g_row[0].values_q[50]``. It is +21.6 ps at TT and
-+33.1 ps at SS. The flow repairs hold 20 ps clear on the global routes so
+``u_recur/g_lane[1].g_row[0].values_q[50]``. It is +20.0 ps at TT and
++31.0 ps at SS. The flow repairs hold 20 ps clear on the global routes so
 that at least +5 ps is left at FF after routing (Sora-BTAG design review,
 finding R15). Timed flat at the chip level, the block's hold paths can read
 4 to 6 ps worse than in the block's own sign-off, which this margin covers.
@@ -420,7 +419,7 @@ hold), which the block's constraints derate by 10% at every corner. Every
 figure that rests on them is an estimate: the block's Liberty arcs through
 the SRAMs, the hold margin above, the power and the IR drop. The platform
 has no layout for them either, so the block's DRC and LVS took them as black
-boxes from their LEF (R30 sign-off), and your chip's layout checks must do
+boxes from their LEF (R35 sign-off), and your chip's layout checks must do
 the same or merge real macros.
 
 Scan
@@ -430,7 +429,7 @@ The block has eight scan chains of ``SDFHx1`` flops, stitched in placement
 order. ``scan_in[i]`` starts chain ``i`` and ``scan_out[i]`` ends it. A chain
 never mixes the two clocks.
 
-.. list-table:: Scan chains (R29)
+.. list-table:: Scan chains (R35)
    :header-rows: 1
    :widths: 16 20 16 48
 
@@ -456,17 +455,17 @@ clock pins with the same 100 MHz shift clock. Every clock gate is then
 open. One load takes 1,241 shift cycles (12.41 us), set by the ring chains.
 ``SDFH`` has only an inverted output, so a bit shifted into a chain of
 ``N`` flops leaves ``N`` cycles later, inverted when ``N`` is odd. The
-chains hold 8,586 flops in all (R29).
+chains hold 8,586 flops in all (R35).
 
 ``scan_en`` is static in each mode, and the block's constraints hold it by
 case analysis in both sign-off modes, so sign-off does not time it
 (Sora-BTAG design review, finding R20). Its pin loads your driver with
-20.5 fF at SS (R29 Liberty), and inside the block it reaches the scan
+20.4 fF at SS (R35 Liberty), and inside the block it reaches the scan
 enable of every scan flop and every clock gate. Give it the budget of every
 port in shift mode: it must reach the pin no later than 4 ns after the
 shift clock edge that launches it, counted from the mean clock arrival at
-the registers. The block's own tree then takes at most 1,328 ps at
-SS to its farthest scan enable pin (targets report of R29, with the SRAM
+the registers. The block's own tree then takes at most 1,314 ps at
+SS to its farthest scan enable pin (targets report of R35, with the SRAM
 enable gates of design review R13 on the tree), which must fit in the
 6 ns that remain of the 10 ns shift period, less the flop's setup.
 

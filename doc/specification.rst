@@ -560,9 +560,9 @@ the repairs after placement move a stage by 30 to 90 ps (R22's write stage
 went from 143.2 ps at placement to 55.9 ps at sign-off, behind a hold
 buffer before the state memory). The ECO stage therefore swaps the cells
 on the worst paths into any stage end more than 70 ps below the best stage
-to SLVT, which changes no wire. On the R29 final database the spread is
-68.9 ps over all 1,880 stage ends (read 139.5, sum 161.0, curve 109.7,
-product 141.7, tanh 178.6, write 121.5 ps). The product stage ends at the
+to SLVT, which changes no wire. On the R37 final database the spread is
+65.6 ps over all 1,880 stage ends (read 137.2, sum 161.3, curve 113.0,
+product 138.9, tanh 177.0, write 111.4 ps). The product stage ends at the
 candidate, its range flag, z and the state. The update stage ends at the
 state memory's data pins and, at 4 lanes, at the word hold register. The
 stage-slack report and the ECO stage stop on a register of the recurrent or
@@ -621,11 +621,12 @@ Its loads are then split by place among copies of at most 8 loads (16
 copies at most), and a copy is kept only if the worst slack through the
 register gains at least 2 ps.
 
-In run R29, 141 registers match and none is cloned. The phase selects of
+In runs R29 and R37, 141 registers match and none is cloned. The phase selects of
 the input and recurrent units drive 32 to 128 sinks but have 167 to 484 ps
 of placed slack, above the 100 ps threshold. Each state bit and
 stage-valid bit drives 2 or 3 sinks. The clone report
-(``runs/r29_clone.rpt``) lists every register with its fan-out and slack.
+(``runs/r29_clone.rpt``, equal line for line in R37) lists every register
+with its fan-out and slack.
 
 Resets
 ======

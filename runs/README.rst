@@ -445,21 +445,82 @@ routed). A dash means the stage was not reached.
      - 0 router violations
      - 10,295 um2; stage spread 66.2 ps
 
+   * - R33: ``make signoff`` of ``2df0edf`` (address randomization off), stopped in detailed route (``r33_mirroring.rst``)
+     - ``fa8f28d``
+     - detailed route (stopped)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+   * - R34: a second clean clone of ``2df0edf``, built through global route beside R33 (``r33_mirroring.rst``)
+     - ``fa8f28d``
+     - global route; clock-tree database differs from R33's
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+   * - R35: ``make signoff`` of ``09cc2bb``, the flow with ``mirror_cells`` (``r35_rebuild.rst``)
+     - ``fa8f28d``
+     - GDS, views, sign-off (FAIL: rebuilt only, the views were R29's); scripts pass
+     - +19.8 (SS)
+     - 0
+     - +31.0 (SS), +10.4 (FF)
+     - 0
+     - 0 router violations
+     - 10,295 um2; stage spread 65.6 ps; slew 0.266 ns
+   * - R36: a second clean clone of ``09cc2bb``, built through the views (``r35_rebuild.rst``)
+     - ``fa8f28d``
+     - views, equal to R35's byte for byte
+     - +19.8 (SS)
+     - 0
+     - \-
+     - 0
+     - 0 router violations
+     - routed DEF equal to R35's
+   * - R37: ``make signoff`` of ``8aae5eb``, R35's views committed (``r35_rebuild.rst``)
+     - ``fa8f28d``
+     - GDS, views, sign-off: SIGNOFF PASS (31 checks); scripts pass
+     - +19.8 (SS)
+     - 0
+     - +31.0 (SS), +10.4 (FF)
+     - 0
+     - 0 router violations
+     - 10,295 um2; stage spread 65.6 ps; slew 0.266 ns; equal to R35
+   * - R38: ``signoff run --release`` on R37's build at ``8aae5eb`` (``r35_rebuild.rst``)
+     - ``fa8f28d``
+     - release sign-off
+     - SIGNOFF PASS (31 checks), release
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
 Build of record
 ===============
 
-R29 is the build of record. It is ``make signoff`` in one piece from a
-clean clone of commit ``3ad8e91``, at 12 threads: 6,109 s (1 h 42 min),
-peak memory 25.3 GB. Its own sign-off run failed on the views committed
-from R28, on two planted faults whose scripts could not build, and on the
-record figure that the flag's new bound changes. Once those were mended in
-files that no layout stage reads, the sign-off command alone gave
-SIGNOFF PASS on the same build at commit ``e6b90c2`` (R30), with every
-project script passing, and the release bars passed on it too (R31,
-``signoff run --release``). Neither is a ``make signoff`` run, and a clean
-rebuild does not reproduce R29's layout (R32), so the block is not signed
-off. Its
-record (``r29_closure_rebuild.rst``) gives the figures beside R28's.
+R37 is the build of record. It is ``make signoff`` in one piece from a
+clean clone of commit ``8aae5eb`` beside the locked files, at 12 threads:
+7,505 s (2 h 5 min), peak memory 25.5 GB. It gave SIGNOFF PASS with 31 checks, rebuilt among them, and
+every project script passed. Its routed DEF, netlist and views equal those
+of R35, the ``make signoff`` of ``09cc2bb`` one commit earlier, whose views
+``8aae5eb`` commits, and R36 built the same views in a second clone. The
+release bars passed on R37's build (R38). Its record
+(``r35_rebuild.rst``) gives the runs' figures and comparisons.
+
+Before R37, R29 was the build of record: ``make signoff`` in one piece from
+a clean clone of ``3ad8e91``, 6,109 s. Its own sign-off run failed on the
+views committed from R28, on two planted faults whose scripts could not
+build, and on the record figure that the flag's new bound changes. The
+sign-off command alone then gave SIGNOFF PASS on the same build at
+``e6b90c2`` (R30) and passed the release bars (R31), but no ``make
+signoff`` run passed, and a clean rebuild did not reproduce its layout
+(R32). Its record (``r29_closure_rebuild.rst``) gives the figures beside
+R28's.
 
 Before R29, R24 was the build of record. R24 is ``make signoff`` in one piece from a clean clone of commit
 ``ab9b6fe``, at 12 threads: 9,631 s (2 h 41 min), exit status 0, peak
@@ -548,10 +609,11 @@ database. Two rebuilds of that flow (R35 and R36) then wrote equal
 databases through the clock-tree stage; their global-route databases
 differ in the ids of a few pins' access points (same points, same guides,
 same placement and netlist), which OpenROAD's pin access assigns in an order
-that can vary between threads. Whether that reaches the detailed routes is
-in the R35 record. R25 did repeat R24 at the same inputs and thread count,
-and R24's stage reports matched R22's through the global route stage, but
-two equal runs cannot show that every rebuild will.
+that can vary between threads. It does not reach the routes: the routed
+DEF, the netlist and the views of R35, R36 and R37 are equal (runs record
+R35). Three equal builds at 12 threads on one machine still cannot show
+that every rebuild will repeat, and a build at another thread count can give
+another layout, whose views would miss the committed ones (not tried).
 
 The stage balance now rests on the ECO stage's Vt swaps. A rebuild that
 lands a stage lower than SLVT cells can recover would miss it again, and
@@ -616,6 +678,13 @@ named. Where a row says so, the run was on a fresh clone with an empty
      - Time
      - CI_THREADS
      - Beside
+   * - ``09cc2bb``
+     - The flow's own cell mirroring and OpenROAD with address
+       randomization off; later commits add R35's views and records.
+       Fresh clone, empty HOME.
+     - 842 s (14 min)
+     - 3
+     - R35's detailed route at 12 threads
    * - ``14dccaa``
      - R31's records and the release statuses; only documents and records
        change after ``e6b90c2``. Fresh clone, empty HOME.
