@@ -678,6 +678,13 @@ named. Where a row says so, the run was on a fresh clone with an empty
      - Time
      - CI_THREADS
      - Beside
+   * - ``ccc7157``
+     - R37's and R38's records and the documents that name R37; the
+       layout stages' inputs are those of ``09cc2bb``. Fresh clone,
+       empty HOME.
+     - 677 s (11 min)
+     - 3
+     - nothing else
    * - ``09cc2bb``
      - The flow's own cell mirroring and OpenROAD with address
        randomization off; later commits add R35's views and records.
